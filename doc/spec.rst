@@ -1,0 +1,183 @@
+Naktong-NBE specification
+=========================
+
+Naktong-NBE evaluates CHARMM nonbonded pair forces for one molecular-dynamics
+node. ``N_TILES`` identical pair tiles each hold one stationary atom. Every
+cycle the top reads one streamed atom from its atom store, broadcasts it with
+its parameters to every tile, and each tile evaluates one pair. A 16-way
+adder tree reduces the streamed atom's force, and each tile accumulates the
+opposite force on its stationary atom. The design is built in ASAP7 for a
+1.0625 GHz core clock, signed off at SS, 0.63 V, 100 C with 5% OCV, and for
+hold also at FF.
+
+What is seen at the ports and registers is in "Naktong-NBE interface". This
+document covers what lies behind them.
+
+Levels and sizing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - planned cells
+   * - top
+     - ``nbe_array``
+     - 1
+     - 15,000 of its own logic, seven SRAMs
+   * - hardened tile
+     - ``nbe_tile``
+     - ``N_TILES``
+     - 24,000
+
+``N_TILES`` is the one sizing parameter, a localparam of ``nbe_pkg``. It is
+even, because the two banks are mirrored pairs, and lies in 12 to 16. It is
+set once after the first synthesis of both levels to the value whose total
+(``N_TILES`` times the tile plus the top) comes nearest 400,000 placed cells.
+The count and the choice are recorded in section "Sizing record".
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk``
+     - 941 ps
+     - core clock pin, south centre
+     - every tile register, the top's datapath and control, the SRAMs
+   * - ``cfg_clk``
+     - 1,882 ps
+     - ``clk`` divided by two outside the block, rising with it
+     - AXI4-Lite slave and the configuration registers
+
+The two clocks are related: the constraints create both from the same time
+origin, and paths between them are timed as single-cycle paths of the faster
+clock. No synchronizer sits between them.
+
+The functional mode ``func`` times both clocks at their periods. The scan
+shift mode ``shift`` times every clock port at 4 ns with ``scan_en`` high;
+the divider is bypassed outside the block in that mode.
+
+Uncertainty is 28 ps for setup and 8 ps for hold. Each stage has 941 ps, less
+28 ps of uncertainty, about 90 ps of scan-flop clock-to-output, 25 ps of
+setup, about 45 ps of 5% late derate and about 15 ps of clock OCV, which
+leaves about 740 ps. Logic is therefore split at 700 ps in the RTL before any
+layout. A 20 x 20 truncated product takes two stages.
+
+Pipeline and latency
+--------------------
+
+The limit from an accepted ID word to its reduced record on ``fo_valid`` is
+44 cycles, unstalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - budget, cycles
+   * - ID register, atom store read, parameter read, launch register
+     - 4
+   * - tile, pins to pins (``TILE_LATENCY``)
+     - at most 32
+   * - adder tree, 4 levels in 2 register stages
+     - 2
+   * - output FIFO and output register
+     - 2
+
+The measured latency is the bench figure ``latency_cycles`` of the workload
+run.
+
+Groups, stall and drain
+-----------------------
+
+A group is ``N_TILES`` stationary atoms with consecutive indices, starting at
+0. The stall register is one flop in ``nbe_ctrl`` at the spine centre. It
+drives every clock-gate enable of every pipeline register at both levels
+within one cycle, and nothing registers it again. The stall causes, the
+preload and replay sequence, the FIFO threshold and the drain are given in
+section "Top design". The tile's part is in "Naktong-NBE interface", section
+"Tile boundary".
+
+Reset
+-----
+
+Each reset is asynchronous at its pin, synchronized by ``nbe_reset_sync`` in
+its own domain and used synchronously, because ASAP7's scan flops have no
+asynchronous reset. ``test_mode`` bypasses both synchronizers. The core
+domain's reset is the OR of the synchronized core reset and the configuration
+domain's reset, as the interface states. The tiles receive the core reset
+from a register at the top.
+
+Floorplan
+---------
+
+The outline is about 1.5:1, width to height. A spine runs west to east
+across the middle. The two banks of ``N_TILES``/2 tiles lie north and south
+of it, one row each, every tile with its pins facing the spine; the south
+bank is mirrored about the x axis. Channels between tiles are 12 um.
+
+.. code-block:: text
+
+   +---------------------------------------------------------------------+
+   | N0 | N1 | N2 | N3 | N4 | N5 | N6 | N7 |      north bank, pins down  |
+   |---------------------------------------------------------------------|
+   id,ld > atom store x4 | NBFIX, LJ | ctrl, launch, stall | tree | FIFO > fo
+   |---------------------------------------------------------------------|
+   | S0 | S1 | S2 | S3 | S4 | S5 | S6 | S7 |      south bank, pins up    |
+   +---------------------------------------------------------------------+
+                          south: axil, clk, cfg_clk, resets, scan
+
+Inputs enter at the west end of the spine and forces leave at its east end,
+so data flows along the spine. The seven SRAMs stand in one row in the west
+half of the spine, their pin edges (M4) facing shared channels in pairs. The
+broadcast launch register and the stall register sit at the spine centre.
+Tile pins over the SRAM row are reached on M5 to M7 through 12 um channels
+beside the row, and the spine's straps line up with the tiles' so that no pin
+track is blocked.
+
+The tile routes M1 to M5 and the top M1 to M7, so the top crosses the tiles
+on M6 and M7. Tile pins alternate on M3 and M5 along the spine-facing edge,
+in the order of the data flow.
+
+Clock tree
+----------
+
+``clk`` enters at the south centre and runs up the channel between the two
+middle tiles of the south bank to the spine centre. A balanced trunk along
+the spine on M6 and M7, at double width and spacing, reaches one tap per
+column, and each tap feeds a north and a south tile clock pin. The budget is
+200 ps from the pin to a tile clock pin and 300 ps inside a tile, so no tile
+flop is more than 595 ps from the clock pin. Skew over all tile flops is at
+most 100 ps.
+
+The broadcast, the stall and the force paths cross the tile boundary at full
+rate. The far tiles cannot be clocked late, so the top's flops are delayed to
+the tiles' internal latency and those paths close with balanced clocks. The
+SRAM clock pins join the register tree after the tree is built. ``cfg_clk``
+gets a small tree balanced to ``clk`` at the registers that exchange data.
+
+Power
+-----
+
+The tile grid has M1 and M2 rails and M5 straps, with its supply pins on M5.
+The top grid has rails in the spine, M5 and M6 straps in the spine, M6 straps
+over the tiles joined to their M5 pins, and M7 straps over the whole die as
+the block's supply pins. The static drop limit of 3% per rail is shared out
+as 1.0% inside a tile and 2.0% at the top, because the drops of the two
+levels add. SRAM power is taken as 4.0 mW for each 256x256, 1.5 mW for the
+64x256 and 0.3 mW for each 64x28.
+
+Scan and clock gating
+---------------------
+
+Every pipeline register group sits behind ``nbe_clock_gate``, the kit's
+integrated clock gate with its test enable on ``scan_en``. Every flop except
+the reset synchronizers is a scan flop. Scan ports are declared in the RTL at
+both levels, with the outputs tied low until scan insertion.
