@@ -5,7 +5,7 @@ package nbe_pkg;
   localparam int N_TILES = 16;
   localparam int TILE_SCAN_CHAINS = 4;
   localparam int ARRAY_SCAN_CHAINS = 8;
-  localparam int TILE_LATENCY = 31;       // bc_* at the tile pins to pf_* at the tile pins, unstalled cycles
+  localparam int TILE_LATENCY = 28;       // bc_* at the tile pins to pf_* at the tile pins, unstalled cycles
 
   // ATOMS AND TYPES
   localparam int ATOM_INDEX_BITS = 10;
@@ -60,5 +60,16 @@ package nbe_pkg;
   localparam int FO_BITS = 128;
   localparam int FO_INDEX = 96;
   localparam int FO_KIND = 127;
+
+  // TOP
+  localparam int ARRAY_LATENCY = TILE_LATENCY + 8;   // ID accepted to reduced record presented, unstalled, FIFO empty
+  localparam int LATENCY_LIMIT = 44;
+  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_THRESHOLD = FIFO_DEPTH - 5;    // one drain record past the held registers, two writes a cycle for two cycles
+  localparam int DRAIN_ROOM = (LATENCY_LIMIT - ARRAY_LATENCY - 2 > 1) ? LATENCY_LIMIT - ARRAY_LATENCY - 2 : 1;
+  localparam int STALL_DRAIN_ROOM = FIFO_THRESHOLD - 2;
+  localparam int RECORD_BITS = PF_BITS + ATOM_INDEX_BITS + 1;
+  localparam int PRELOAD_BITS = BC_NBFIX;             // preload record: atom fields, valid bit and both LJ entries
+  localparam logic [31:0] BLOCK_ID = 32'h4E424501;
 
 endpackage
