@@ -304,10 +304,10 @@ def write_hex(path, values, digits):
 
 
 def workload(n_tiles=nm.N_TILES):
-    groups = 24
+    groups = 384 // n_tiles
     atom_count = groups * n_tiles
     rng = random.Random(1001)
-    system = solvent(rng, (4.6, 4.6, 4.6), 1.0, atom_count, methanols=6, ions=6)
+    system = solvent(rng, (4.2, 4.2, 4.2), 1.0, atom_count, methanols=6, ions=6)
     lists = half_list(system, atom_count, n_tiles)
     sizes = [len(streamed) for streamed in lists]
     if not all(40 <= size <= 120 for size in sizes):
@@ -384,10 +384,13 @@ def short_groups(n_tiles=nm.N_TILES):
 def groups_case(n_tiles=nm.N_TILES):
     """Consecutive groups of 5, 40 and 400 streamed atoms, and empty groups."""
     rng = random.Random(1007)
-    atom_count = 40 * n_tiles
-    system = solvent(rng, (4.0, 4.0, 4.0), 1.0, atom_count, methanols=12, ions=8)
-    groups = (atom_count + n_tiles - 1) // n_tiles
     pattern = [5, 40, 400, 5, 400, 40, 5, 5, 40, 40, 400, 400, 0, 5, 0, 0]
+
+    # the last long group needs as many atoms above its own
+    last_long = max(g for g, size in enumerate(pattern) if size == max(pattern))
+    groups = max(40, last_long + 1 + math.ceil(max(pattern) / n_tiles))
+    atom_count = groups * n_tiles
+    system = solvent(rng, (4.0, 4.0, 4.0), 1.0, atom_count, methanols=12, ions=8)
     sizes = pattern + [5 if g % 2 else 0 for g in range(groups - len(pattern))]
     lists = []
     for g, size in enumerate(sizes):
@@ -398,6 +401,8 @@ def groups_case(n_tiles=nm.N_TILES):
         if len(chosen) < size:
             chosen = list(members)[-size:]
         lists.append(sorted(chosen))
+    if [len(streamed) for streamed in lists[:len(pattern)]] != pattern:
+        raise RuntimeError("groups case streams %s" % [len(streamed) for streamed in lists[:len(pattern)]])
     return Case("groups", system, atom_count, system.words(), stream_words(lists), lists)
 
 
@@ -449,13 +454,15 @@ def edges(n_tiles=nm.N_TILES):
         0, 0, 0, 0]
     system.nbfix[TYPE_CLA] = [0] * 5 + [nm.nbfix_entry(TYPE_SOD, *NBFIX_SOD_CLA)] + [0, 0]
 
-    # group 3 holds most targets, group 2 the rest and group 1 the wrapping sums
+    # Most targets are the atoms base to base + 15, which spill into group 4 below 16 tiles.
+    # Group 2 holds the rest and group 1 the wrapping sums.
     base = 3 * n_tiles
+    last_target = base + 15
     target = base + 1
     classes = base - 2
     sod14 = base + 27
     wrapping = n_tiles + 8
-    reserved = set(range(n_tiles, 4 * n_tiles)) | {target - 33, target - 32, target + 32, target + 33, sod14}
+    reserved = set(range(n_tiles, last_target + 1)) | {target - 33, target - 32, target + 32, target + 33, sod14}
     pool = [i for i in range(atom_count) if i not in reserved]
     rng.shuffle(pool)
     situations = []
@@ -532,10 +539,11 @@ def edges(n_tiles=nm.N_TILES):
         edge[axis], point[axis] = (box[axis] - 700, 5000) if axis != 1 else (500, box[axis] - 5200)
         set_atom(stat, edge)
         set_atom(stream, point)
-        streamed[3].append(stream)
+        streamed[stat // n_tiles].append(stream)
         situations.append(("wrap in axis %d" % axis, stream, stat))
 
     # raw x deltas at half the box
+    # At 1.15 nm the LJ force of random types can round to zero, so both atoms are charged.
     half = box[0] >> 1
     for stat, start, dx, name in ((2 * n_tiles + 2, 1000, half, "x delta at half the box"),
                                   (2 * n_tiles + 2, 1000, half + 1, "x delta one past half the box"),
@@ -543,8 +551,8 @@ def edges(n_tiles=nm.N_TILES):
                                   (2 * n_tiles + 3, box[0] - 1000, -half - 1, "x delta one past minus half")):
         edge = list(system.positions[stat])
         edge[0] = start
-        set_atom(stat, edge)
-        place(stat, pool.pop(), [dx, 0, 0], name)
+        set_atom(stat, edge, charge=-0.834)
+        place(stat, pool.pop(), [dx, 0, 0], name, charge=0.417)
 
     # deltas at 2 nm
     for dz, name in ((1 << 15, "z delta of 2 nm"), (-(1 << 15), "z delta of -2 nm"),

@@ -382,7 +382,7 @@ class EdgeCase(PairTest):
         names = [name for name, _, _ in self.case.situations]
         for name, stream, stat in self.case.situations:
             s, t = self.pair(stream, stat)
-            self.assertIn(stream, [j for lst in self.case.lists for j in lst], name)
+            self.assertIn(stream, self.case.lists[stat // nm.N_TILES], name)
             raw = self.raw_deltas(s, t)
             wrapped = [d - b if d > b >> 1 else d + b if d < -(b >> 1) else d for d, b in zip(raw, box)]
             forces = nbe_arith.pair_force(s, t, self.config, False)

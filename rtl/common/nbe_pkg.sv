@@ -2,7 +2,7 @@
 package nbe_pkg;
 
   // ARRAY SIZE
-  localparam int N_TILES = 16;
+  localparam int N_TILES = 12;
   localparam int TILE_SCAN_CHAINS = 4;
   localparam int ARRAY_SCAN_CHAINS = 8;
   localparam int TILE_LATENCY = 28;       // bc_* at the tile pins to pf_* at the tile pins, unstalled cycles

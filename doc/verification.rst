@@ -1,0 +1,303 @@
+Naktong-NBE verification
+========================
+
+Two self-checking testbenches hold the RTL to the bit-exact model.
+``nbe_tile_tb`` drives one tile at its boundary, and ``nbe_array_tb`` drives
+the whole array at its ports. Both were written from "Naktong-NBE interface"
+and the specification, with no knowledge of the RTL beyond its port lists and
+``nbe_pkg``. The expected forces come from the cases in tests/cases/, which
+the model's case generator writes, so a bench never computes a force itself.
+
+The generator, the model's tests and both benches take ``N_TILES`` from
+``nbe_pkg`` and assume no particular value of it. Each array case records
+the ``N_TILES`` it was made for, and the top bench stops when that differs
+from the design's, so the cases must be written again whenever ``N_TILES``
+changes. The results below are for 12 tiles. The generator and the model's
+tests were also run with ``N_TILES`` set to 14 and to 16, and passed. The
+benches have not been run at those sizes.
+
+How the benches run
+-------------------
+
+Verilator builds each bench with ``--binary --timing``, and ``signoff`` runs it
+from the project root once for each entry of its plusargs, with
+``+period_ns`` added last. The bench drives ``clk`` at that period. In the
+top bench the same process drives ``cfg_clk`` at twice the period, so the
+two clocks rise together. Inputs change 20% of a ``clk`` period after a
+rising edge, and outputs are sampled at 75%. AXI4-Lite signals follow the
+same rule on ``cfg_clk``, and the reset pins change 10% of a period after an
+edge. ``scan_en`` and ``test_mode`` stay low. Random choices come from the
+bench's own generator, seeded by ``+seed``, so a run repeats exactly in any
+simulator. No output is judged before the power-on reset has acted for four
+cycles. Every run has a watchdog and ends with ``BENCH PASS`` only when
+nothing mismatched.
+
+The top bench checks these rules in every cycle of every run:
+
+- each reduced record against the case, all 128 bits, in the order of the
+  pair words, and each stationary record the same way in its own order (the
+  interleaving of the two kinds is free);
+- a record on ``fo_valid`` stays unchanged until it is taken;
+- one reduced record for each accepted pair word, no record outside a run,
+  and every ID word of the case accepted;
+- ``id_ready`` and ``fo_valid`` low while no run is active, and ``ld_ready``
+  low from the ``CTRL.START`` response until the last record has left;
+- after each run, ``STATUS.RUN`` reads 0 and ``RUN_COUNT`` has counted once.
+
+The tile bench keeps a reference pipeline of ``TILE_LATENCY`` positions that
+advances at every edge with ``stall`` low. It checks ``pf_valid`` (the slot's
+``bc_valid``) and ``pf_data`` in every cycle, ``pf_data`` zero for every
+bubble that the bench inserts, and ``sf_valid`` in every cycle against the
+stationary valid bit that travelled with the tag, with ``sf_data`` while it
+is high. It also checks the case itself: every stationary sum must equal the
+negated sum of its group's pair forces. The bench plays the top's part and
+raises ``stall`` whenever a tag would reach the tile's last stage while the
+hold register is still full.
+
+Tile runs
+---------
+
+Each run uses the ``tile_pairs`` case (3,197 slots, 285 preloads, 212
+stationary sums).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 16
+
+   * - run
+     - what it checks
+     - covers
+     - result, 2026-12-20
+   * - ``+test=pairs``
+     - every slot's pair force and every stationary sum with ``stall`` low,
+       preloads in bubble cycles, ``sf_ready`` high in the first cycle of
+       ``sf_valid``, latency exactly ``TILE_LATENCY``
+     - interface "Tile boundary", rules 1 to 6; R4
+     - pass, 0.06 s
+   * - ``+test=stall +seed=1``
+     - the same with ``stall`` high in a random quarter of cycles, the
+       configuration loaded in a stall, preloads and drains in stalled
+       cycles; outputs must hold through every stall
+     - rules 2, 3, 6, 7
+     - pass, 0.07 s (1,208 stalled cycles, 74 preloads and 67 drains in
+       stalls)
+   * - ``+test=drain``
+     - drains held back up to 40 cycles, so that tags meet a full hold
+       register and the stall holds them; a reset halfway with 28 slots in
+       flight and ``sf_valid`` high, then the whole case again
+     - rules 5, 6, 8
+     - pass, 0.17 s (2,091 cycles stalled for a full hold register)
+
+Top runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 16
+
+   * - run
+     - what it checks
+     - covers
+     - result, 2026-12-20
+   * - ``+test=workload``
+     - the sustained workload with ``fo_ready`` high, every record; the
+       figures below; it is also the activity for power
+     - R2, R6, S6, latency limit
+     - pass, 0.87 s
+   * - ``+test=stalls +seed=1``
+     - the same case and expected files with ``fo_ready`` low in a random
+       quarter of cycles and random gaps in ``id_valid``, bit for bit
+     - R1, S5
+     - pass, 0.97 s (984 low cycles, 1,369 gap cycles)
+   * - ``+test=edges``
+     - zero distance, cutoff, switching distance, both ends of the mask
+       window, every exclusion class, NBFIX, 1-4 pairs, box wrap, charge signs
+     - interface "Records"
+     - pass, 0.20 s
+   * - ``+test=groups``
+     - groups of 5, 40 and 400 streamed atoms with ``fo_ready`` random in
+       half the cycles
+     - R2
+     - pass, 1.3 s
+   * - ``+test=count1000``
+     - ``ATOM_COUNT`` 1,000 with its last partial group
+     - R3
+     - pass, 1.1 s
+   * - ``+test=count1023``
+     - ``ATOM_COUNT`` 1,023, with random ``fo_ready`` and ID gaps
+     - R3
+     - pass, 0.95 s
+   * - ``+test=members``
+     - a group of mutually close atoms, each in-group pair once
+     - R4
+     - pass, 0.15 s
+   * - ``+test=short_groups``
+     - ``ATOM_COUNT`` = ``N_TILES`` + 1, a group that streams only its
+       member, empty groups and back-to-back end-of-group words; two runs
+       in a row, the second with random ``fo_ready`` and ID gaps
+     - S1, interface "Access rules"
+     - pass, 0.18 s
+   * - ``+test=backpressure``
+     - a run held with ``fo_ready`` low for 400 cycles: ``id_ready`` must
+       stay low and no word may be accepted; the directed preload-edge run
+       below; a run of ``fo_ready`` stretches of 10 to 100 cycles against ID
+       bursts of 1 to 64 words; in all three no record lost or repeated
+     - R1, R5, S5
+     - pass, 3.3 s
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic, then ports held, run aborted,
+       ``STATUS`` 2, ``RUN_COUNT`` unchanged, configuration readable and
+       writable, table and ``CTRL.START`` accesses SLVERR with no effect; a
+       load and a table read in the first cycle after the reset (read
+       answers SLVERR with 0, or OKAY with the kept value); a complete run
+       on the kept store, tables and registers; table writes and reads
+       accepted before a reset and open when it arrives answer SLVERR
+     - S4, interface "Clocks and resets"
+     - pass, 0.22 s
+   * - ``+test=cfg_reset``
+     - ``cfg_rst_n`` alone in mid-traffic, then every AXI4-Lite ready and
+       valid output low, core ports held; a register write and a load in the
+       first cycle after the reset; registers, ``ATOM_COUNT`` and
+       ``RUN_COUNT`` zero; a complete run after rewriting the registers
+       only, on the kept SRAM contents
+     - S4, interface "Clocks and resets"
+     - pass, 0.20 s
+   * - ``+test=access``
+     - register reset values and field widths, an NBFIX row written entry
+       by entry, write strobes and unmapped or unaligned addresses (SLVERR,
+       no effect), reads of ``CTRL`` and writes of read-only registers, a
+       read and a write of one address taken in one cycle (configuration
+       register, LJ and NBFIX entries), a load in the cycle in which the
+       core takes ``CTRL.START``, and a run during which loads are refused
+       and table, configuration, ``ATOM_COUNT`` and ``CTRL.START`` accesses
+       answer SLVERR with no effect
+     - S2, interface "Registers" and "Access rules"
+     - pass, 0.42 s
+
+All twelve top runs take 9.8 s together and the three tile runs 0.3 s, as
+timed by ``signoff``'s bench check. We also ran every run of both benches
+from random initial values of every flop, memory and bench variable
+(Verilator ``--x-initial unique``, three seeds for the top, two for the
+tile), as the gate-level check will, and all passed.
+
+To show that a wrong case is caught, we changed expected records by one LSB
+in copies of the cases: one reduced record of ``workload``, one stationary
+record of ``edges``, and one pair force and one stationary sum of
+``tile_pairs``. The ``workload``, ``stalls`` and ``edges`` runs and all
+three tile runs then failed, each at the changed record. The tile bench also
+reported that the affected stationary sums no longer equal the sums of their
+pair forces.
+
+After each reset, ready was first seen high after the third edge of its own
+clock following the rising reset pin. That holds for ``ld_ready`` after
+either reset and for ``axil_awready`` after a configuration reset. The bench
+accepts the second or third edge, as the interface states.
+
+Figures of the workload run
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - what is counted
+   * - ``tiles``
+     - 12
+     - the ``TILES`` register
+   * - ``pairs_per_cycle``
+     - 12.0
+     - ``N_TILES`` pair slots for each accepted pair word, over the cycles
+       in which ``id_valid`` and ``id_ready`` were both high; the workload
+       has no empty words, so every accepting cycle carries a pair
+   * - ``pairs_per_cycle_streaming``
+     - 9.81
+     - the same slots over every cycle from the first accepted ID word to
+       the last: 2,701 cycles for 2,208 words, and ``id_ready`` was low in
+       the other 493, in 32 preloads of 15 cycles and 13 cycles of the
+       run's opening
+   * - ``latency_cycles``
+     - 42
+     - the largest latency over the 773 records that met no stall
+   * - ``latency_pipeline_cycles``
+     - 36
+     - the same over the 19 such records presented ahead of the first
+       stationary record
+   * - ``latency_stalled_cycles``
+     - 64
+     - the largest latency over all records, stalls included (for
+       information)
+
+Latency counts from the edge that accepts an ID word to the first cycle in
+which its record is on ``fo_valid``. The bench cannot see the stall, so it
+picks the records from ``id_ready``. In the workload ``id_valid`` stays
+high, and the interface lets ``id_ready`` fall within two cycles of any
+stall. A record therefore met no stall when ``id_ready`` stayed high from its
+accept to two cycles after it was presented, all before the last word of the
+run. These records include those that waited behind stationary records in
+the FIFO, because a drain in unstalled cycles is part of the unstalled
+latency that the specification budgets in section "Top design" (at most 43
+cycles). A record presented before the first stationary record of the run
+had nothing waiting ahead of it in the FIFO, so its 36 cycles are the bare
+pipeline. Such records come only from the first group, between the preload
+that the start swap triggers and the preload at the group's end. The
+workload's first group streams 58 atoms, which leaves 19 of them. The run
+fails when no record met no stall or when the largest latency exceeds 44
+cycles. ``latency_pipeline_cycles`` is printed only when some record
+qualifies.
+
+Directed stall at each preload edge
+-----------------------------------
+
+Review case R1 asks for a FIFO stall in the cycle of each preload edge. The
+stall register is not visible at the ports, so the backpressure run forces
+the coincidence with ``fo_ready`` and reads the result from ``id_ready``.
+Its first run measures the preload: ``id_ready`` falls 6 cycles after a
+group's last word is accepted and stays low 15 cycles (``N_TILES`` + 3),
+which agrees with the preload sequence in the specification. The second run
+streams ``count1000`` (83 group boundaries) and places one window of
+``fo_ready`` low at each boundary:
+
+- at even boundaries the window opens 13 cycles before to 3 cycles after the
+  group's last word is accepted, in steps of one cycle, and stays open 16
+  cycles, which fills the FIFO to its threshold of 11 from any steady level;
+- at odd boundaries the window opens with the preload, while the drain fills
+  the FIFO, and closes 5 cycles before to 11 cycles after the preload ends,
+  again in steps of one cycle.
+
+At odd boundaries the preload's ``id_ready`` interval stays at 15 cycles
+while ``fo_ready`` returns early. As the window closes later it grows, mostly
+by one cycle per step (16 to 27 cycles), so the FIFO stall joins the preload
+at its last cycle. Two odd boundaries gave 7 and 37 cycles. At even
+boundaries the interval starts 5, 4, 3, 2 and 1 cycles after the last word as
+the FIFO stall reaches the preload's first cycle and the cycles before it. In
+all, 20 boundaries moved the start and 23 stretched the end. Every record
+matched. The run fails if no window moves a preload interval. We cannot show
+from the ports that a window hits the exact cycle of an edge. The one-cycle
+steps across both edges are the argument.
+
+What is not covered
+-------------------
+
+- The stall and the tiles' internal state are not observed. Stall coverage
+  rests on forces matching bit for bit and on the ``id_ready`` intervals
+  above.
+- The load in the cycle of ``CTRL.START`` is placed by a first run that
+  finds the last cycle in which a load is accepted. A second run spoils that
+  atom's store word, repeats the ``CTRL.START`` timing and loads the good
+  word in that cycle, so only that load can make the forces match. The check
+  depends on the second run reproducing the first run's timing. The bench
+  verifies that it does.
+- The interface leaves the read of ``CTRL``, writes to read-only registers
+  and unaligned addresses open. The access run holds them to the answers
+  given in the specification, section "Top design".
+- The tile bench assumes that a swap leaves the shadow atom unchanged. The
+  tile case swaps twice without a preload in between only once, and the
+  tile agrees with the bench there.
+- Coverage and gate-level runs are ``signoff`` checks outside these runs
+  and are not recorded here. The mutant checks were last run with 16 tiles.
+  The tile's passed with 2 survivors, and the top's stopped before any
+  mutant. Also with 16 tiles, on the RTL as Yosys reads it, NBFIX entries 1
+  to 7 read back as 0, so the ``edges`` and ``access`` runs failed there
+  (first at cycles 1,151 and 319), while both passed under Verilator. None
+  of these has been run with 12 tiles.
