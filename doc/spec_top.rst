@@ -239,7 +239,7 @@ of a run, the end of frame, preloads nothing.
      - parameter stage type
      - ``bc_load`` to tile k in cycle L + 4 + k, side record on ``bc_data``
 
-The stall is high from L + 1 to L + ``N_TILES`` + 3, 19 cycles with 16 tiles.
+The stall is high from L + 1 to L + ``N_TILES`` + 3, 15 cycles with 12 tiles.
 When it falls in cycle L + ``N_TILES`` + 4, the store output has shown the
 store stage's atom again since L + ``N_TILES`` + 2 and the LJ outputs the
 parameter stage's rows since L + ``N_TILES`` + 3, and ``bc_data`` is the

@@ -1,0 +1,24 @@
+# FLOORPLAN
+set core_margin [expr {2 * $row_height * 4}]
+set ram_channel 12.096
+set ram_halo 2.16
+
+# ROUTING
+set min_layer M2
+set max_layer M7
+
+# PLACEMENT
+set place_density 0.6
+
+# SCAN
+# The reset synchronizers keep their asynchronous flops, found by the stage names of nbe_reset_sync.
+set scan_exempt {*reset/first_stage* *reset/second_stage*}
+
+# MACROS
+set rams {fakeram7_256x256 fakeram7_64x256 fakeram7_64x28}
+set macro_lefs [concat [lmap ram $rams {expr {"$platform/lef/$ram.lef"}}] build/nbe_tile/views/nbe_tile.lef]
+set ram_libs [lmap ram $rams {expr {"$platform/lib/NLDM/$ram.lib"}}]
+set macro_libs [dict create]
+foreach corner {slow typical fast} {
+  dict set macro_libs $corner [concat $ram_libs build/nbe_tile/views/nbe_tile_$corner.lib]
+}

@@ -1,0 +1,15 @@
+# The clock port's driving cell would add its delay to every arc of the timing view, so the SDC is read with the clock left out of the drivers.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports [lmap port [lindex $args end] {expr {[get_name $port] eq "clk" ? [continue] : $port}}]
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
+source scripts/load.tcl
+file mkdir $build/views
+
+# One corner is loaded in each session, so the view carries that corner's own clock-to-output.
+estimate_parasitics -placement
+write_timing_model -library_name nbe_tile_$corners $build/views/nbe_tile_$corners.lib
+if {$corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/nbe_tile.lef
+}
