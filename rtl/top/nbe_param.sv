@@ -133,9 +133,15 @@ module nbe_param
   assign nbfix_entry = table_address[4:2];
   assign table_busy = table_request | table_acknowledge;
 
+  // The entry is replaced at fixed positions. Yosys turns a part-select written at a variable
+  // position into a shift by a negative amount, and Verilator misreads that shift in Yosys's Verilog.
   always_comb begin
     nbfix_write_row = nbfix_row;
-    nbfix_write_row[NBFIX_BITS*nbfix_entry +: NBFIX_BITS] = table_write_data[NBFIX_BITS-1:0];
+    for (int slot = 0; slot < NBFIX_ENTRIES; slot++) begin
+      if (nbfix_entry == 3'(slot)) begin
+        nbfix_write_row[NBFIX_BITS*slot +: NBFIX_BITS] = table_write_data[NBFIX_BITS-1:0];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
