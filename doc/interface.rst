@@ -247,9 +247,11 @@ configuration registers in the positions given by ``nbe_pkg``.
 Registers
 ---------
 
-Registers are 32 bits wide on ``cfg_clk``. An address not listed reads 0 and
-answers SLVERR, and so does a write with ``axil_wstrb`` other than 4'hF (no
-effect). Reserved bits read 0.
+Registers are 32 bits wide on ``cfg_clk``. An address not listed, or not a
+multiple of four, reads 0 and answers SLVERR, and so does a write with
+``axil_wstrb`` other than 4'hF (no effect). A write to a read-only register
+and a read of ``CTRL`` also answer SLVERR, with no effect and read data 0.
+Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +388,8 @@ Access rules
      - SLVERR, read data 0; the stream keeps sole use of the parameter SRAMs
    * - ``CTRL.START`` while a run is active
      - SLVERR, no effect
-   * - any access to a table or ``CTRL.START`` while the core is in reset
+   * - any access to a table or ``CTRL.START`` while the core is in reset,
+       which lasts until ``STATUS.CORE_RESET`` reads 0
      - SLVERR, no effect, read data 0
    * - a read and a write of one address accepted in the same cycle
      - the read returns the value from before the write
@@ -443,7 +446,9 @@ The tile behaves as follows:
    slot keeps the old one. ``bc_swap`` with ``bc_valid`` low is an empty-group
    swap.
 #. At every edge with ``bc_load`` high, the shadow takes the preload record,
-   whatever ``stall`` is.
+   whatever ``stall`` is. The top preloads every group before the swap that
+   makes it active, so a shadow that was not loaded again after a swap is
+   never used.
 #. At every edge with ``bc_cfg`` high, the configuration registers take
    ``bc_data``, whatever ``stall`` is. The top sends it only with the tile
    empty.

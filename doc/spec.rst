@@ -38,6 +38,21 @@ set once after the first synthesis of both levels to the value whose total
 (``N_TILES`` times the tile plus the top) comes nearest 400,000 placed cells.
 The count and the choice are recorded in section "Sizing record".
 
+Sizing record
+~~~~~~~~~~~~~
+
+The first synthesis (run tile-synth-2 in runs/) gave 70,311 cells for the
+tile and 27,351 for the top's own logic. The rule then gives 871,083 cells at
+12 tiles, 1,011,705 at 14 and 1,152,327 at 16, so ``N_TILES`` is 12. The
+array then makes 12 pairs per cycle, 12.75 G pairs/s at 1.0625 GHz.
+
+The tile is 2.9 times the plan's estimate of 24,000 cells, and the total is
+2.2 times the planned 400,000. About 9,300 partial-product bits of the 31
+truncated products make up most of the tile: a full adder and an AND gate
+for each bit, at the widths that the pair arithmetic needs to stay within
+its stated accuracy. The locked limit of 48,000 cells for the tile allows
+72,000 synthesized logic cells, so the tile has about 5,000 cells of room.
+
 Clocks and modes
 ----------------
 
@@ -70,6 +85,32 @@ Uncertainty is 28 ps for setup and 8 ps for hold. Each stage has 941 ps, less
 setup, about 45 ps of 5% late derate and about 15 ps of clock OCV, which
 leaves about 740 ps. Logic is therefore split at 700 ps in the RTL before any
 layout. A 20 x 20 truncated product takes two stages.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is constrained with the share of each boundary path that lies
+inside it, counted from the mean clock arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the tile
+     - inside the tile
+   * - ``rst_n``, ``stall``, ``bc_*``, ``sf_ready``
+     - 450 ps: top register 90, about 320 um of repeated route 260, derate
+       18, clock spread 30, margin 52
+     - 941 − 450 − 28 = 463 ps for the pin buffer, the route to the register
+       or clock-gate enable, and setup
+   * - ``pf_*``, ``sf_valid``, ``sf_data``
+     - 500 ps: across the spine about 110, two 32-bit adder levels about
+       320, setup 25, derate 20, skew 25
+     - 413 ps for clock-to-output 90, the route to the pin about 70, the
+       port buffer 25, derate 10
+
+Minimum delays are 0 ps. The top's SDC times the same paths from the other
+side, and flat timing across both levels is the check that they agree.
 
 Pipeline and latency
 --------------------
@@ -146,6 +187,32 @@ The tile routes M1 to M5 and the top M1 to M7, so the top crosses the tiles
 on M6 and M7. Tile pins alternate on M3 and M5 along the spine-facing edge,
 in the order of the data flow.
 
+With 12 tiles the geometry is as follows (run array-place-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - tile
+     - 103.68 x 164.16 um, 20 strap pitches of 5.184 um wide, 58.0% of its
+       core filled
+   * - channel between tiles
+     - 10.368 um
+   * - channel beside the SRAM row
+     - 12.096 um
+   * - die margin
+     - 10.368 um
+   * - die
+     - 694.7 x 457.1 um, 1.52:1
+
+The tile's 732 signal pins all lie on its south edge, alternating M3 and M5,
+with ``bc_data`` in field order from west to east, each ``pf_data`` bit next
+to its ``sf_data`` bit, and ``clk`` at the centre of the edge. Tiles 2c and
+2c + 1 form column c, north upright and south mirrored, the way the adder
+tree pairs them.
+
+
 Clock tree
 ----------
 
@@ -181,3 +248,7 @@ Every pipeline register group sits behind ``nbe_clock_gate``, the kit's
 integrated clock gate with its test enable on ``scan_en``. Every flop except
 the reset synchronizers is a scan flop. Scan ports are declared in the RTL at
 both levels, with the outputs tied low until scan insertion.
+
+.. include:: spec_arith.rst
+
+.. include:: spec_top.rst

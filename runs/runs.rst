@@ -1,0 +1,75 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derate and 28 ps uncertainty.
+Placement runs use ideal clocks, so hold is not judged there. Cell counts
+include taps and endcaps where the stage has them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS, ps
+     - TNS, ps
+     - hold, ps
+     - overflow
+     - DRC
+     - cells, area
+   * - tile-synth-1
+     - 13eb017
+     - tile
+     - synthesis, every module kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 86,128 cells, 11,106 um\ :sup:`2`
+   * - tile-synth-2
+     - 13eb017
+     - tile
+     - synthesis, units kept, multipliers flattened
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70,311 cells, 9,171 um\ :sup:`2`
+   * - tile-place-1
+     - before 13eb017
+     - tile
+     - detailed placement
+     - −33.9
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - not kept
+   * - tile-place-2
+     - b01a04d
+     - tile
+     - detailed placement
+     - +65.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 69,498 cells, 9,642 um\ :sup:`2` of cells, 58.0%
+   * - array-place-1
+     - b01a04d
+     - top
+     - detailed placement, tile abstract from tile-place-2
+     - −2.1
+     - −2.1
+     - n/a
+     - n/a
+     - n/a
+     - 33,852 cells and 12 tiles, 7 SRAMs, die 694.7 x 457.1 um
+
+Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
+"Tile placement" (tile-place-1, tile-place-2), "Array placement"
+(array-place-1).
