@@ -49,16 +49,21 @@ advances at every edge with ``stall`` low. It checks ``pf_valid`` (the slot's
 ``bc_valid``) and ``pf_data`` in every cycle, ``pf_data`` zero for every
 bubble that the bench inserts, and ``sf_valid`` in every cycle against the
 stationary valid bit that travelled with the tag, with ``sf_data`` while it
-is high. It also checks the case itself: every stationary sum must equal the
-negated sum of its group's pair forces. The bench plays the top's part and
-raises ``stall`` whenever a tag would reach the tile's last stage while the
-hold register is still full.
+is high. ``pf_data`` must also be zero at every pipeline position that a
+reset emptied. It also checks the case itself: every stationary sum must
+equal the negated sum of its group's pair forces. The bench plays the top's
+part and raises ``stall`` whenever a tag would reach the tile's last stage
+while the hold register is still full.
 
 Tile runs
 ---------
 
-Each run uses the ``tile_pairs`` case (3,197 slots, 285 preloads, 212
-stationary sums).
+Each run uses the ``tile_pairs`` case (3,215 slots, 286 preloads, 213
+stationary sums). Its last group holds 18 switched pairs with R\ :sub:`min`/r
+between 1.3 and 1.9. The offsets hoff and qoff depend only on R\ :sub:`min`
+and ``INV_ROFF``, so random pairs try few of their values, and the carries in
+the low columns of the hoff product show in the force only for about one
+R\ :sub:`min` sum in 400. The group uses six such sums.
 
 .. list-table::
    :header-rows: 1
@@ -73,20 +78,21 @@ stationary sums).
        preloads in bubble cycles, ``sf_ready`` high in the first cycle of
        ``sf_valid``, latency exactly ``TILE_LATENCY``
      - interface "Tile boundary", rules 1 to 6; R4
-     - pass, 0.06 s
+     - pass, 0.18 s
    * - ``+test=stall +seed=1``
      - the same with ``stall`` high in a random quarter of cycles, the
        configuration loaded in a stall, preloads and drains in stalled
        cycles; outputs must hold through every stall
      - rules 2, 3, 6, 7
-     - pass, 0.07 s (1,208 stalled cycles, 74 preloads and 67 drains in
+     - pass, 0.08 s (1,218 stalled cycles, 74 preloads and 67 drains in
        stalls)
    * - ``+test=drain``
      - drains held back up to 40 cycles, so that tags meet a full hold
        register and the stall holds them; a reset halfway with 28 slots in
-       flight and ``sf_valid`` high, then the whole case again
+       flight and ``sf_valid`` high, then the whole case again; the emptied
+       positions must give zero ``pf_data``
      - rules 5, 6, 8
-     - pass, 0.17 s (2,091 cycles stalled for a full hold register)
+     - pass, 0.11 s (2,050 cycles stalled for a full hold register)
 
 Top runs
 --------
@@ -103,47 +109,48 @@ Top runs
      - the sustained workload with ``fo_ready`` high, every record; the
        figures below; it is also the activity for power
      - R2, R6, S6, latency limit
-     - pass, 0.87 s
+     - pass, 0.74 s
    * - ``+test=stalls +seed=1``
      - the same case and expected files with ``fo_ready`` low in a random
        quarter of cycles and random gaps in ``id_valid``, bit for bit
      - R1, S5
-     - pass, 0.97 s (984 low cycles, 1,369 gap cycles)
+     - pass, 1.4 s (984 low cycles, 1,369 gap cycles)
    * - ``+test=edges``
      - zero distance, cutoff, switching distance, both ends of the mask
-       window, every exclusion class, NBFIX, 1-4 pairs, box wrap, charge signs
+       window, every exclusion class, NBFIX, 1-4 pairs, box wrap, charge
+       signs; then the ``boundaries`` case (see below)
      - interface "Records"
-     - pass, 0.20 s
+     - pass, 0.35 s
    * - ``+test=groups``
      - groups of 5, 40 and 400 streamed atoms with ``fo_ready`` random in
        half the cycles
      - R2
-     - pass, 1.3 s
+     - pass, 1.1 s
    * - ``+test=count1000``
      - ``ATOM_COUNT`` 1,000 with its last partial group
      - R3
-     - pass, 1.1 s
+     - pass, 0.90 s
    * - ``+test=count1023``
      - ``ATOM_COUNT`` 1,023, with random ``fo_ready`` and ID gaps
      - R3
-     - pass, 0.95 s
+     - pass, 1.5 s
    * - ``+test=members``
      - a group of mutually close atoms, each in-group pair once
      - R4
-     - pass, 0.15 s
+     - pass, 0.24 s
    * - ``+test=short_groups``
      - ``ATOM_COUNT`` = ``N_TILES`` + 1, a group that streams only its
        member, empty groups and back-to-back end-of-group words; two runs
        in a row, the second with random ``fo_ready`` and ID gaps
      - S1, interface "Access rules"
-     - pass, 0.18 s
+     - pass, 0.16 s
    * - ``+test=backpressure``
      - a run held with ``fo_ready`` low for 400 cycles: ``id_ready`` must
        stay low and no word may be accepted; the directed preload-edge run
        below; a run of ``fo_ready`` stretches of 10 to 100 cycles against ID
        bursts of 1 to 64 words; in all three no record lost or repeated
      - R1, R5, S5
-     - pass, 3.3 s
+     - pass, 3.9 s
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic, then ports held, run aborted,
        ``STATUS`` 2, ``RUN_COUNT`` unchanged, configuration readable and
@@ -153,7 +160,7 @@ Top runs
        on the kept store, tables and registers; table writes and reads
        accepted before a reset and open when it arrives answer SLVERR
      - S4, interface "Clocks and resets"
-     - pass, 0.22 s
+     - pass, 0.40 s
    * - ``+test=cfg_reset``
      - ``cfg_rst_n`` alone in mid-traffic, then every AXI4-Lite ready and
        valid output low, core ports held; a register write and a load in the
@@ -161,24 +168,42 @@ Top runs
        ``RUN_COUNT`` zero; a complete run after rewriting the registers
        only, on the kept SRAM contents
      - S4, interface "Clocks and resets"
-     - pass, 0.20 s
+     - pass, 0.14 s
    * - ``+test=access``
      - register reset values and field widths, an NBFIX row written entry
-       by entry, write strobes and unmapped or unaligned addresses (SLVERR,
-       no effect), reads of ``CTRL`` and writes of read-only registers, a
+       by entry, every LJ, LJ 1-4 and NBFIX entry written with a random
+       value and read back at once, then all read again, write strobes and
+       unmapped or unaligned addresses (SLVERR, no effect), reads of ``CTRL`` and writes of read-only registers, a
        read and a write of one address taken in one cycle (configuration
        register, LJ and NBFIX entries), a load in the cycle in which the
        core takes ``CTRL.START``, and a run during which loads are refused
        and table, configuration, ``ATOM_COUNT`` and ``CTRL.START`` accesses
        answer SLVERR with no effect
      - S2, interface "Registers" and "Access rules"
-     - pass, 0.42 s
+     - pass, 2.0 s
 
-All twelve top runs take 9.8 s together and the three tile runs 0.3 s, as
+All twelve top runs take 12.7 s together and the three tile runs 0.4 s, as
 timed by ``signoff``'s bench check. We also ran every run of both benches
 from random initial values of every flop, memory and bench variable
 (Verilator ``--x-initial unique``, three seeds for the top, two for the
 tile), as the gate-level check will, and all passed.
+
+The ``boundaries`` case puts the stationary atoms of group 0 on a 3 nm grid
+and streams, against every tile position, pairs at r\ :sup:`2` equal to
+``RC2`` and one below, at ``RON2`` and one above, and two switched pairs with
+R\ :sub:`min`/r of 1.7 and 1.5. With derived constants that agree with
+``RC2``, both force terms are already zero at the cutoff, so the cutoff
+compare would not show at the ports. The case therefore lowers ``INV_ROFF``
+and ``INV_ROFF2`` by 1%, as the tile case does, and a pair at
+r\ :sup:`2` = ``RC2`` then has a force unless the compare removes it. The
+switched pairs make the low bits of qoff reach the force. Bit 5 reaches it
+only where (R\ :sub:`min`/r)\ :sup:`6` is above about 0.5, which no CHARMM
+type pair comes near in the switching range.
+
+An NBFIX row written entry by entry is read and written back whole at every
+write. A fault in the write path of one entry's bits is then repeated at each
+later write of the row and can cancel itself, so the access run reads each
+entry back right after its own write.
 
 To show that a wrong case is caught, we changed expected records by one LSB
 in copies of the cases: one reduced record of ``workload``, one stationary
@@ -276,6 +301,74 @@ matched. The run fails if no window moves a preload interval. We cannot show
 from the ports that a window hits the exact cycle of an edge. The one-cycle
 steps across both edges are the argument.
 
+Mutants
+-------
+
+We ran ``signoff``'s coverage and mutant checks on the RTL with 12 tiles on
+2026-12-20, with the runs above. Coverage passed. The tile's mutant check
+caught 30 of 30 mutants of the whole draw and 20 of 20 in control logic, and
+proved 2 more equivalent (6.1 minutes for the whole tile check). The top's
+caught 29 of 30 and 19 of 20, where 5 of the caught mutants hung a run
+(12.2 minutes with coverage). Both pass their bars.
+
+Each survivor of the previous runs got a better test, or an argument that no
+input in functional use shows it. We first built the benches with each
+caught mutant written into a copy of the RTL, and the runs named below
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - level
+     - mutant
+     - outcome
+   * - top
+     - ``RC2`` bit 21 of tile 11 stuck at 1
+     - caught by ``edges`` (``boundaries`` case, pair at r\ :sup:`2` =
+       ``RC2``)
+   * - top
+     - qoff bit 5 of tile 0 stuck at 1 where the sixth power takes it off
+     - caught by ``edges`` (``boundaries`` case, switched pairs)
+   * - top
+     - NBFIX write data bit 141 (entry 4) inverted at the SRAM
+     - caught by ``access`` (read back after each write)
+   * - top
+     - ``head_full`` of the ID skid buffer not reset
+     - survives, shown by no input in functional use (below)
+   * - top
+     - clock-gate enable of stage 9 of tile 10 stuck at 1
+     - survives, equivalent (below)
+   * - tile
+     - one carry bit of the first carry-save level of the hoff product
+       stuck at 0
+     - caught by all three tile runs (``tile_pairs``, large
+       R\ :sub:`min` group)
+   * - tile
+     - the tile's live bits not reset
+     - caught by ``drain`` (zero ``pf_data`` at emptied positions), and by
+       ``pairs`` from random initial values
+
+The core reset reaches the control logic through a synchronizer, so the
+control logic sees it at two clock edges at least. The first edge clears the
+stall register, the start swap and the tail of the skid buffer, and drops
+``id_ready``. At the second edge the head is taken with nothing behind it,
+so it empties whether or not it is reset, and the ID register, which the
+reset clears at both edges, takes nothing from it. Only a reset that acts at
+one edge can show this mutant, which needs ``test_mode`` high (see the last
+item of the next section). The check's proof leaves ``test_mode`` free. At
+the top it tried no survivor for differences that no output uses, because
+the design is too large.
+
+The stage 9 mutant makes those registers of tile 10 also load for slots that
+are not live. Stage 9 registers are read only by stage 10 registers (the
+Newton product, seed and exponent of the reciprocal square root, the shifted
+charge of the Coulomb term, and the delay lines), and stage 10 loads only
+when the slot in stage 9 is live. That slot was live when it entered stage
+9, so both designs loaded the same values then, and stalled edges load
+neither. The extra loads are never used. The check replaces such a mutant
+when its proof completes, which it did not on the whole array.
+
 What is not covered
 -------------------
 
@@ -294,10 +387,10 @@ What is not covered
 - The tile bench assumes that a swap leaves the shadow atom unchanged. The
   tile case swaps twice without a preload in between only once, and the
   tile agrees with the bench there.
-- Coverage and gate-level runs are ``signoff`` checks outside these runs
-  and are not recorded here. The mutant checks were last run with 16 tiles.
-  The tile's passed with 2 survivors, and the top's stopped before any
-  mutant. Also with 16 tiles, on the RTL as Yosys reads it, NBFIX entries 1
-  to 7 read back as 0, so the ``edges`` and ``access`` runs failed there
-  (first at cycles 1,151 and 319), while both passed under Verilator. None
-  of these has been run with 12 tiles.
+- Gate-level runs are ``signoff`` checks outside these runs and are not
+  recorded here.
+- A core reset that acts at a single edge is not supported and not tested.
+  It can happen only with ``test_mode`` high, which bypasses the
+  synchronizer. The tiles take their reset one edge after the top, so after
+  such a reset the top's assertion on the tiles' valid bits fails. A trial
+  run with a one-edge reset under ``test_mode`` showed that failure.

@@ -22,6 +22,8 @@ TYPE_CG331 = 4
 TYPE_HGA3 = 5
 TYPE_OG311 = 6
 TYPE_HGP1 = 7
+TYPE_LARGE = 8
+TYPE_LARGE_PARTNER = 9
 TYPE_EXTREME = 63
 
 # CHARMM36 and CGenFF Rmin/2 (nm) and eps (kJ/mol), then the 1-4 pair where it differs
@@ -595,6 +597,65 @@ def edges(n_tiles=nm.N_TILES):
     return case
 
 
+def boundaries(n_tiles=nm.N_TILES):
+    """Cutoff, switching distance and large Rmin/r against every tile position.
+
+    The derived constants are lowered as in the tile case, so that a pair at r^2 = RC2 still
+    has a force and the cutoff compare of each tile shows at the ports.
+    """
+    rng = random.Random(1011)
+    system = System((9.0, 9.0, 9.0), 0.5)
+    system.config = tile_config(system.config)
+    box = system.box_code
+    cfg = system.config
+    system.lj[TYPE_LARGE] = nm.lj_entry(0.9, 1.0)
+    system.lj14[TYPE_LARGE] = system.lj[TYPE_LARGE]
+    system.lj[TYPE_LARGE_PARTNER] = nm.lj_entry(0.8, 1.0)
+    system.lj14[TYPE_LARGE_PARTNER] = system.lj[TYPE_LARGE_PARTNER]
+    system.nbfix[TYPE_LARGE] = [0] * nm.NBFIX_ENTRIES
+    system.nbfix[TYPE_LARGE_PARTNER] = [0] * nm.NBFIX_ENTRIES
+
+    pairs = (
+        (cfg["rc2"], "r2 equal to RC2", TYPE_OT, 0.417),
+        (cfg["rc2"] - 1, "r2 one below RC2", TYPE_OT, -0.417),
+        (cfg["ron2"], "r2 equal to RON2", TYPE_HT, 0.417),
+        (cfg["ron2"] + 1, "r2 one above RON2", TYPE_HT, -0.417),
+        (int(1.08 ** 2 * (1 << 22)), "switched, Rmin/r 1.7", TYPE_LARGE, 0.25),
+        (int(1.13 ** 2 * (1 << 22)), "switched, Rmin/r 1.5", TYPE_LARGE_PARTNER, -0.25),
+    )
+    groups = 1 + len(pairs)
+    atom_count = groups * n_tiles
+    for i in range(atom_count):
+        position = tuple(rng.randrange(b) for b in box)
+        system.add_atom(position, nm.charge_code(0.0), TYPE_HT)
+    system.masks = [0] * atom_count
+    situations = []
+    streamed = []
+
+    # Group 0 stands on a 3 nm grid, so each streamed atom is in range of one tile only.
+    if n_tiles > 18:
+        raise RuntimeError("the grid of the boundaries case holds 18 tiles")
+    for tile in range(n_tiles):
+        cell = (tile % 3, (tile // 3) % 3, tile // 9)
+        stat_position = [nm.position_code(1.5 + 3.0 * c, b) for c, b in zip(cell, box)]
+        system.positions[tile] = tuple(stat_position)
+        system.types[tile] = TYPE_LARGE
+        system.charges[tile] = nm.charge_code(-0.834)
+        for k, (r2, name, atom_type, charge) in enumerate(pairs):
+            stream = n_tiles + k * n_tiles + tile
+            delta = exact_delta(rng, r2, 6000, 20000)
+            system.positions[stream] = tuple((stat_position[a] + delta[a]) % box[a] for a in range(3))
+            system.types[stream] = atom_type
+            system.charges[stream] = nm.charge_code(charge)
+            streamed.append(stream)
+            situations.append((name, stream, tile))
+    rng.shuffle(streamed)
+    lists = [streamed] + [[] for _ in range(groups - 1)]
+    case = Case("boundaries", system, atom_count, system.words(), stream_words(lists), lists)
+    case.situations = situations
+    return case
+
+
 # TILE CASE
 def random_stationary(rng, box, index=None):
     word = random_atom(rng, box, index)
@@ -676,6 +737,8 @@ def tile_pairs(n_tiles=nm.N_TILES):
             slots[-1] = (False, False, slots[-1][2])
         groups.append((preload, slots))
 
+    groups.append(large_rmin_group(box))
+
     # the next group's preload rides on a random slot of the current group
     slots = [(False, True, False, 0, True)]
     preloads = [groups[0][0]]
@@ -693,6 +756,31 @@ def tile_pairs(n_tiles=nm.N_TILES):
             swap = position == len(group_slots) - 1
             slots.append((valid, swap, member, record, load))
     return TileCase(tile_config(edge_case.system.config), slots, preloads)
+
+
+# Rmin sums (2^-14 nm) whose hoff product, with the tile configuration, carries out of the lowest
+# kept column of the first carry-save level. Random pairs meet such a sum about once in 400.
+LARGE_RMIN_CODES = (24265, 26441, 28049, 29718, 30993, 32337)
+
+
+def large_rmin_group(box):
+    """Switched pairs with Rmin/r above 1, where the low bits of hoff and qoff reach the force."""
+    rng = random.Random(1010)
+    stat_index = 500
+    stat_rmin_half = 16000
+    stat_position = [b // 2 for b in box]
+    word = nm.atom_word(stat_index, *stat_position, nm.charge_code(-0.5), TYPE_OT, 0)
+    preload = nm.preload_record(word, stat_rmin_half | nm.lj_entry(0.0, 1.0), LJ_FULL_SCALE, True)
+    slots = []
+    for k, rmin in enumerate(LARGE_RMIN_CODES):
+        for r in (1.03, 1.1, 1.17):
+            delta = exact_delta(rng, int(r * r * (1 << 22)), 6000, 20000)
+            position = [(stat_position[a] + delta[a]) % box[a] for a in range(3)]
+            stream = nm.atom_word(100 + 3 * k, *position, nm.charge_code(0.25), TYPE_HT, 0)
+            stream_lj = (rmin - stat_rmin_half) | nm.lj_entry(0.0, 1.0)
+            record = nm.broadcast_record(stream, stream_lj, 0, [0] * nm.NBFIX_ENTRIES)
+            slots.append((True, False, record))
+    return preload, slots
 
 
 def tile_config(config):
@@ -752,6 +840,7 @@ def pack_forces(forces):
 BUILDERS = {
     "workload": workload,
     "edges": edges,
+    "boundaries": boundaries,
     "groups": groups_case,
     "count1000": lambda: counted("count1000", 1000, 1008),
     "count1023": lambda: counted("count1023", 1023, 1009),

@@ -1152,6 +1152,11 @@ module nbe_array_tb;
     run_case(ids, fo);
   endtask
 
+  task automatic test_edges();
+    test_case_run("edges", ID_STEADY, FO_ALWAYS);
+    test_case_run("boundaries", ID_STEADY, FO_ALWAYS);
+  endtask
+
   task automatic test_short_groups();
     set_up_case("short_groups");
     run_case(ID_STEADY, FO_ALWAYS);
@@ -1401,6 +1406,9 @@ module nbe_array_tb;
       write_expect(12'hFE0 + 12'(4 * e), 32'h0, OKAY);
     end
 
+    // Every table entry
+    table_sweep();
+
     // Write strobes and unmapped addresses
     write_expect(ADDR_BOX_X, 32'h0001_2345, OKAY);
     axi_write(ADDR_BOX_X, 32'h0005_4321, 4'h7, response);
@@ -1482,6 +1490,44 @@ module nbe_array_tb;
     read_expect(ADDR_BOX_X, case_value(ADDR_BOX_X, 32'h0), OKAY);
     read_expect(ADDR_ATOM_COUNT, case_value(ADDR_ATOM_COUNT, 32'h0), OKAY);
     read_expect(ADDR_RUN_COUNT, {16'h0, run_count_before + 16'd1}, OKAY);
+  endtask
+
+  // Each entry is read back right after its own write, and every entry again at the end. Writing an
+  // NBFIX row entry by entry rewrites the whole row each time, so a fault in the write path can cancel
+  // itself over the row and show only in the read right after the write.
+  task automatic table_sweep();
+    logic [11:0] address;
+    logic [31:0] lj_values [0:63];
+    logic [31:0] lj14_values [0:63];
+    logic [31:0] nbfix_values [0:64*NBFIX_ENTRIES-1];
+    for (int t = 0; t < 64; t++) begin
+      address = ADDR_LJ + 12'(4 * t);
+      lj_values[t] = random_next();
+      write_expect(address, lj_values[t], OKAY);
+      read_expect(address, lj_values[t] & register_mask(address), OKAY);
+      address = ADDR_LJ14 + 12'(4 * t);
+      lj14_values[t] = random_next();
+      write_expect(address, lj14_values[t], OKAY);
+      read_expect(address, lj14_values[t] & register_mask(address), OKAY);
+    end
+    for (int i = 0; i < 64 * NBFIX_ENTRIES; i++) begin
+      address = ADDR_NBFIX + 12'(4 * i);
+      nbfix_values[i] = random_next();
+      write_expect(address, nbfix_values[i], OKAY);
+      read_expect(address, nbfix_values[i] & register_mask(address), OKAY);
+    end
+    for (int t = 0; t < 64; t++) begin
+      read_expect(ADDR_LJ + 12'(4 * t), lj_values[t] & register_mask(ADDR_LJ), OKAY);
+      read_expect(ADDR_LJ14 + 12'(4 * t), lj14_values[t] & register_mask(ADDR_LJ14), OKAY);
+    end
+    for (int i = 0; i < 64 * NBFIX_ENTRIES; i++) begin
+      read_expect(ADDR_NBFIX + 12'(4 * i), nbfix_values[i] & register_mask(ADDR_NBFIX), OKAY);
+    end
+
+    // The run at the end expects the last row empty
+    for (int e = 0; e < NBFIX_ENTRIES; e++) begin
+      write_expect(12'hFE0 + 12'(4 * e), 32'h0, OKAY);
+    end
   endtask
 
   function automatic void expect_response(input string name, input logic [1:0] response, input logic [1:0] expected);
@@ -1723,7 +1769,7 @@ module nbe_array_tb;
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
-      "edges": test_case_run("edges", ID_STEADY, FO_ALWAYS);
+      "edges": test_edges();
       "groups": test_case_run("groups", ID_STEADY, FO_HALF);
       "count1000": test_case_run("count1000", ID_STEADY, FO_ALWAYS);
       "count1023": test_case_run("count1023", ID_GAPS, FO_QUARTER);

@@ -279,8 +279,9 @@ module nbe_tile_tb;
       if (pf_valid !== 1'b0) begin
         fail($sformatf("pf_valid %b on an empty pipeline position", pf_valid));
       end
-      if (last == BUBBLE && pf_data !== '0) begin
-        fail($sformatf("pf_data %h on a slot with bc_valid low", pf_data));
+      // A position emptied by the reset holds no slot, so its pair force is zero as well.
+      if (pf_data !== '0) begin
+        fail($sformatf("pf_data %h on %s", pf_data, last == BUBBLE ? "a slot with bc_valid low" : "a position emptied by the reset"));
       end
     end
     if (sf_valid !== hold_full) begin
