@@ -15,6 +15,20 @@ TILE_RTL := rtl/common/nbe_pkg.sv rtl/common/nbe_tmul.sv rtl/common/nbe_clock_ga
 ARRAY_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TILE_VIEWS := build/nbe_tile/views/nbe_tile.lef $(foreach corner,slow typical fast,build/nbe_tile/views/nbe_tile_$(corner).lib)
 
+# CONTENT STAMPS
+# Stages depend on hashes of their sources rather than on file dates, so a fresh checkout
+# over a kept build folder rebuilds only what changed in content.
+STAMP_DIR := build/stamps
+stamped = $(patsubst %,$(STAMP_DIR)/%.sha1,$(1))
+
+$(STAMP_DIR)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # SYNTHESIS
 # The platform sets its own list of cells that are not used, so the list is passed on the command line, where it wins.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -22,74 +36,138 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-build/nbe_tile/1_synth.v: $(TILE_RTL) flow/nbe_tile/config.mk flow/nbe_tile/units.tcl constraints/nbe_tile.func.sdc
+build/nbe_tile/1_synth.v: $(call stamped,$(TILE_RTL)) $(call stamped,flow/nbe_tile/config.mk) $(call stamped,flow/nbe_tile/units.tcl) $(call stamped,constraints/nbe_tile.func.sdc)
 	@mkdir -p $(@D)/logs
 	$(call orfs,nbe_tile) $(CURDIR)/build/nbe_tile/orfs/results/asap7/nbe_tile/base/1_2_yosys.v > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	cp build/nbe_tile/orfs/results/asap7/nbe_tile/base/1_2_yosys.v $@
 
-build/nbe_array/1_synth.v: $(ARRAY_RTL) $(TILE_VIEWS) flow/nbe_array/config.mk flow/nbe_array/units.tcl constraints/nbe_array.func.sdc
+build/nbe_array/1_synth.v: $(call stamped,$(ARRAY_RTL)) $(TILE_VIEWS) $(call stamped,flow/nbe_array/config.mk) $(call stamped,flow/nbe_array/units.tcl) $(call stamped,constraints/nbe_array.func.sdc)
 	@mkdir -p $(@D)/logs
 	$(call orfs,nbe_array) $(CURDIR)/build/nbe_array/orfs/results/asap7/nbe_array/base/1_2_yosys.v > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	cp build/nbe_array/orfs/results/asap7/nbe_array/base/1_2_yosys.v $@
 
 # LAYOUT STAGES
-# stage LEVEL, INPUT, SCRIPT: one OpenROAD session that reads INPUT and writes the target.
+# stage LEVEL, INPUT, SCRIPT[, ENVIRONMENT]: one OpenROAD session that reads INPUT and writes the target.
 stage = mkdir -p $(@D)/logs && \
-  LEVEL=$(1) BUILD_DIR=build/$(1) INPUT=$(2) SDC=constraints/$(1).func.sdc DONT_USE="$(DONT_USE)" \
+  $(4) LEVEL=$(1) BUILD_DIR=build/$(1) INPUT=$(2) SDC=constraints/$(1).func.sdc DONT_USE="$(DONT_USE)" \
   $(OPENROAD) scripts/$(3).tcl > $(@D)/logs/$(basename $(@F)).log 2>&1 || (tail -20 $(@D)/logs/$(basename $(@F)).log; false)
 
 SETTINGS = scripts/load.tcl flow/settings.tcl flow/$(1)/settings.tcl
 
-build/nbe_tile/2_floorplan.odb: build/nbe_tile/1_synth.v scripts/tile_floorplan.tcl scripts/scan_swap.tcl scripts/vt_swap.tcl $(call SETTINGS,nbe_tile)
+build/nbe_tile/2_floorplan.odb: build/nbe_tile/1_synth.v $(call stamped,scripts/tile_floorplan.tcl) $(call stamped,scripts/scan_swap.tcl) $(call stamped,scripts/vt_swap.tcl) $(call stamped,$(call SETTINGS,nbe_tile))
 	$(call stage,nbe_tile,$<,tile_floorplan)
 
-build/nbe_tile/3_pdn.odb: build/nbe_tile/2_floorplan.odb scripts/tile_pdn.tcl $(call SETTINGS,nbe_tile)
+build/nbe_tile/3_pdn.odb: build/nbe_tile/2_floorplan.odb $(call stamped,scripts/tile_pdn.tcl) $(call stamped,$(call SETTINGS,nbe_tile))
 	$(call stage,nbe_tile,$<,tile_pdn)
 
-build/nbe_tile/4_pins.odb: build/nbe_tile/3_pdn.odb scripts/tile_pins.tcl $(call SETTINGS,nbe_tile)
+build/nbe_tile/4_pins.odb: build/nbe_tile/3_pdn.odb $(call stamped,scripts/tile_pins.tcl) $(call stamped,$(call SETTINGS,nbe_tile))
 	$(call stage,nbe_tile,$<,tile_pins)
 
-build/nbe_array/2_floorplan.odb: build/nbe_array/1_synth.v scripts/array_floorplan.tcl scripts/scan_swap.tcl scripts/vt_swap.tcl $(call SETTINGS,nbe_array)
+build/nbe_array/2_floorplan.odb: build/nbe_array/1_synth.v $(call stamped,scripts/array_floorplan.tcl) $(call stamped,scripts/scan_swap.tcl) $(call stamped,scripts/vt_swap.tcl) $(call stamped,$(call SETTINGS,nbe_array))
 	$(call stage,nbe_array,$<,array_floorplan)
 
-build/nbe_array/3_pdn.odb: build/nbe_array/2_floorplan.odb scripts/array_pdn.tcl $(call SETTINGS,nbe_array)
+build/nbe_array/3_pdn.odb: build/nbe_array/2_floorplan.odb $(call stamped,scripts/array_pdn.tcl) $(call stamped,$(call SETTINGS,nbe_array))
 	$(call stage,nbe_array,$<,array_pdn)
 
-build/nbe_array/4_pins.odb: build/nbe_array/3_pdn.odb scripts/array_pins.tcl $(call SETTINGS,nbe_array)
+build/nbe_array/4_pins.odb: build/nbe_array/3_pdn.odb $(call stamped,scripts/array_pins.tcl) $(call stamped,$(call SETTINGS,nbe_array))
 	$(call stage,nbe_array,$<,array_pins)
 
-build/%/5_global_place.odb: build/%/4_pins.odb scripts/global_place.tcl constraints/%.func.sdc
+build/%/5_global_place.odb: build/%/4_pins.odb $(call stamped,scripts/global_place.tcl) $(call stamped,constraints/%.func.sdc)
 	$(call stage,$*,$<,global_place)
 
-build/%/6_place.odb: build/%/5_global_place.odb scripts/detail_place.tcl
+build/%/6_place.odb: build/%/5_global_place.odb $(call stamped,scripts/detail_place.tcl)
 	$(call stage,$*,$<,detail_place)
 
-build/nbe_tile/6_place.png: build/nbe_tile/6_place.odb scripts/layout_image.py
+build/nbe_tile/6_place.png: build/nbe_tile/6_place.odb $(call stamped,scripts/layout_image.py)
 	python3 scripts/layout_image.py build/nbe_tile/6_place.def $@
 
-build/nbe_array/6_place.png: build/nbe_array/6_place.odb scripts/layout_image.py
+build/nbe_array/6_place.png: build/nbe_array/6_place.odb $(call stamped,scripts/layout_image.py)
 	python3 scripts/layout_image.py build/nbe_array/6_place.def $@ $(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef build/nbe_tile/views/nbe_tile.lef
+
+# TILE BACK END
+# Each stage reads the database of the stage before it, so a new netlist runs through every stage again. From the clock tree on, the slow and fast corners are loaded together.
+build/nbe_tile/7_scan.odb: build/nbe_tile/6_place.odb $(call stamped,scripts/tile_scan.tcl) $(call stamped,$(call SETTINGS,nbe_tile))
+	$(call stage,nbe_tile,$<,tile_scan)
+
+build/nbe_tile/8_cts.odb: build/nbe_tile/7_scan.odb $(call stamped,scripts/tile_cts.tcl)
+	$(call stage,nbe_tile,$<,tile_cts,CORNERS="slow fast")
+
+build/nbe_tile/9_groute.odb: build/nbe_tile/8_cts.odb $(call stamped,scripts/tile_global_route.tcl)
+	$(call stage,nbe_tile,$<,tile_global_route,CORNERS="slow fast")
+
+ROUTE_CORES ?= 8
+build/nbe_tile/10_route.odb: build/nbe_tile/9_groute.odb $(call stamped,scripts/tile_route.tcl)
+	$(call stage,nbe_tile,$<,tile_route,CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_CORES))
+
+build/nbe_tile/11_final.odb: build/nbe_tile/10_route.odb $(call stamped,scripts/tile_final.tcl)
+	$(call stage,nbe_tile,$<,tile_final,CORNERS="slow fast")
+
+build/nbe_tile/final.gds: build/nbe_tile/11_final.odb $(call stamped,scripts/tile_gds.py)
+	python3 scripts/tile_gds.py build/nbe_tile/11_final.def $@ nbe_tile > build/nbe_tile/logs/gds.log 2>&1 || (tail -20 build/nbe_tile/logs/gds.log; false)
+
+build/nbe_tile/11_final.png: build/nbe_tile/11_final.odb $(call stamped,scripts/layout_image.py)
+	python3 scripts/layout_image.py build/nbe_tile/11_final.def $@
 
 # TILE VIEWS
 # The array is synthesized and placed against an abstract and timing views of the placed tile, written one corner per session. CI takes them from the global placement, which serves the array's synthesis as well.
 TILE_VIEW_SOURCE ?= 6_place
-$(TILE_VIEWS) &: build/nbe_tile/$(TILE_VIEW_SOURCE).odb scripts/tile_views.tcl
+$(TILE_VIEWS) &: build/nbe_tile/$(TILE_VIEW_SOURCE).odb $(call stamped,scripts/tile_views.tcl)
 	mkdir -p build/nbe_tile/logs
 	for corner in slow typical fast; do \
 	  LEVEL=nbe_tile BUILD_DIR=build/nbe_tile INPUT=$< SDC=constraints/nbe_tile.func.sdc DONT_USE="$(DONT_USE)" CORNERS=$$corner \
 	    $(OPENROAD) scripts/tile_views.tcl > build/nbe_tile/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 
+# SCAN SHIFT SIMULATION
+# A netlist written from a stage's database is shifted through every chain in Icarus, against the lengths and polarities in the scan stage's chain list. The case cuts chain 2, which the simulation must report.
+SCAN_SOURCE ?= 11_final
+SCAN_SIM := build/nbe_tile/scan_sim
+$(SCAN_SIM)/cells.v: $(call stamped,scripts/scan_sim_cells.tcl)
+	mkdir -p $(@D)
+	OUTPUT=$@ yosys -q -c scripts/scan_sim_cells.tcl
+
+$(SCAN_SIM)/%.v: build/nbe_tile/%.odb $(call stamped,scripts/write_netlist.tcl)
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1
+
+$(SCAN_SIM)/broken.v: build/nbe_tile/$(SCAN_SOURCE).odb $(call stamped,scripts/write_netlist.tcl) $(call stamped,tests/cases/scan_broken_chain.tcl)
+	mkdir -p $(@D)
+	BUILD_DIR=build/nbe_tile CASE=tests/cases/scan_broken_chain.tcl INPUT=$< OUTPUT=$@ $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1
+
+scan_sim = iverilog -g2012 -o $(SCAN_SIM)/$(2).vvp -s nbe_tile_scan_tb tb/nbe_tile_scan_tb.sv $(SCAN_SIM)/cells.v $(1) && \
+  vvp -n $(SCAN_SIM)/$(2).vvp $$(awk '/^chain/ {printf "+length%d=%d +invert%d=%d ", $$2, $$5, $$2, ($$6 == "inverted")}' build/nbe_tile/scan_chains.txt) > $(SCAN_SIM)/$(2).log; \
+  grep -E '^(chain|BENCH)' $(SCAN_SIM)/$(2).log
+
+.PHONY: tile-scan-sim tile-scan-sim-case
+tile-scan-sim: $(SCAN_SIM)/$(SCAN_SOURCE).v $(SCAN_SIM)/cells.v tb/nbe_tile_scan_tb.sv
+	$(call scan_sim,$<,$(SCAN_SOURCE))
+	grep -q '^BENCH PASS' $(SCAN_SIM)/$(SCAN_SOURCE).log
+
+tile-scan-sim-case: $(SCAN_SIM)/broken.v $(SCAN_SIM)/cells.v tb/nbe_tile_scan_tb.sv
+	$(call scan_sim,$<,broken)
+	grep -q '^BENCH FAIL chain 2' $(SCAN_SIM)/broken.log
+	! grep -q '^BENCH PASS' $(SCAN_SIM)/broken.log
+
 # CHECKS
 # CI holds the tile's global placement to the floorplan; the array is checked once it is legalized.
 build/nbe_tile/floorplan_check.txt: build/nbe_tile/5_global_place.odb
 build/nbe_array/floorplan_check.txt: build/nbe_array/6_place.odb
-build/%/floorplan_check.txt: scripts/check_floorplan.tcl scripts/check_%.tcl
+build/%/floorplan_check.txt: $(call stamped,scripts/check_floorplan.tcl) $(call stamped,scripts/check_%.tcl)
 	LEVEL=$* BUILD_DIR=build/$* INPUT=$(filter %.odb,$^) SDC=constraints/$*.func.sdc DONT_USE="$(DONT_USE)" \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
-.PHONY: synth place tile array floorplan-check floorplan-check-case design early ci clean
+.PHONY: tile-scan tile-cts tile-route tile-final tile-views-final
+tile-scan: build/nbe_tile/7_scan.odb
+tile-cts: build/nbe_tile/8_cts.odb
+tile-route: build/nbe_tile/10_route.odb
+tile-final: build/nbe_tile/final.gds build/nbe_tile/11_final.png tile-views-final
+
+# The hand-off views come from the routed tile; the array's own runs take them from the placement until then.
+tile-views-final: build/nbe_tile/11_final.odb
+	$(MAKE) --no-print-directory TILE_VIEW_SOURCE=11_final $(TILE_VIEWS)
+
+.PHONY: synth place tile array floorplan-check floorplan-check-case design model-test early ci signoff clean
 synth: build/nbe_tile/1_synth.v build/nbe_array/1_synth.v
 tile: build/nbe_tile/6_place.odb build/nbe_tile/6_place.png
 array: build/nbe_array/6_place.odb build/nbe_array/6_place.png
@@ -104,16 +182,47 @@ floorplan-check-case: build/nbe_tile/5_global_place.odb tests/cases/floorplan_ba
 	grep -E '^(FAIL|pass|floorplan)' build/nbe_tile/floorplan_check_case.txt
 	grep -q '^FAIL  all [0-9]* signal pins are on the south edge (clk)' build/nbe_tile/floorplan_check_case.txt
 
+# TILE LAYOUT CHECKS
+# Insertion delay and skew at both corners, the SLVT share and the routing layers, on the routed tile. The checker must fail each item on the damaged copy.
+layout_check = LEVEL=nbe_tile BUILD_DIR=build/nbe_tile INPUT=build/nbe_tile/11_final.odb SDC=constraints/nbe_tile.func.sdc DONT_USE="$(DONT_USE)" CORNERS="slow fast"
+
+build/nbe_tile/layout_check.txt: build/nbe_tile/11_final.odb $(call stamped,scripts/check_tile_layout.tcl)
+	$(layout_check) $(OPENROAD) scripts/check_tile_layout.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+.PHONY: tile-layout-check tile-layout-check-case tile-checks
+tile-layout-check: build/nbe_tile/layout_check.txt
+tile-checks: tile-scan-sim tile-scan-sim-case tile-layout-check tile-layout-check-case
+
+tile-layout-check-case: build/nbe_tile/11_final.odb scripts/check_tile_layout.tcl tests/cases/layout_bad_tile.tcl
+	! $(layout_check) CASE=tests/cases/layout_bad_tile.tcl $(OPENROAD) scripts/check_tile_layout.tcl > build/nbe_tile/layout_check_case.txt 2>&1
+	grep -E '^(FAIL|pass|layout)' build/nbe_tile/layout_check_case.txt
+	grep -q '^FAIL  slow: insertion' build/nbe_tile/layout_check_case.txt
+	grep -q '^FAIL  slow: skew' build/nbe_tile/layout_check_case.txt
+	grep -q '^FAIL  SLVT share' build/nbe_tile/layout_check_case.txt
+	grep -q '^FAIL  [0-9]* routing shapes' build/nbe_tile/layout_check_case.txt
+
 design:
-	signoff run signoff/nbe_tile.toml --only lock,design,bench --out build/signoff/nbe_tile.design -j $(CORES)
-	signoff run signoff/nbe_array.toml --only lock,design,bench --out build/signoff/nbe_array.design -j $(CORES)
+	signoff run signoff/nbe_tile.toml --only lock,design,bench,mutants --out build/signoff/nbe_tile.design -j $(CORES)
+	signoff run signoff/nbe_array.toml --only lock,design,bench,mutants --out build/signoff/nbe_array.design -j $(CORES)
+
+model-test:
+	python3 -m unittest discover -s model
 
 early: build/nbe_tile/5_global_place.odb build/nbe_array/1_synth.v
 	signoff run signoff/nbe_tile.toml --early build/nbe_tile/5_global_place.odb --out build/signoff/nbe_tile.early -j $(CORES)
 	signoff run signoff/nbe_array.toml --early build/nbe_array/1_synth.v --out build/signoff/nbe_array.early -j $(CORES)
 
 ci:
-	$(MAKE) TILE_VIEW_SOURCE=5_global_place design early floorplan-check floorplan-check-case
+	$(MAKE) TILE_VIEW_SOURCE=5_global_place model-test design early floorplan-check floorplan-check-case xreset xreset-case
+
+# SIGN-OFF
+# The whole check at each level, with the project's own scripts. The top is not routed yet, so its run fails.
+signoff: tile-final tile-checks xreset xreset-case
+	signoff run signoff/nbe_tile.toml --out build/signoff/nbe_tile -j $(CORES)
+	signoff run signoff/nbe_array.toml --out build/signoff/nbe_array -j $(CORES)
 
 clean:
 	rm -rf build/nbe_tile build/nbe_array build/signoff
+
+include tests/xreset/xreset.mk

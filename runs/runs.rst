@@ -70,6 +70,27 @@ include taps and endcaps where the stage has them.
      - n/a
      - 33,852 cells and 12 tiles, 7 SRAMs, die 694.7 x 457.1 um
 
+   * - tile-route-1
+     - before 6d0231b
+     - tile
+     - GDS and whole signoff run
+     - met
+     - 0
+     - −0.6 at FF
+     - 0
+     - thousands
+     - not kept
+   * - tile-route-2
+     - this commit
+     - tile
+     - GDS and whole signoff run
+     - +9.5
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0
+     - 78,657 cells, 10,497 um\ :sup:`2`, 63%
+
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
-(array-place-1).
+(array-place-1), "Tile back end" (tile-route-1, tile-route-2).

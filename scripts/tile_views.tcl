@@ -4,11 +4,22 @@ proc set_driving_cell {args} {
   set ports [lmap port [lindex $args end] {expr {[get_name $port] eq "clk" ? [continue] : $port}}]
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+# A routed tile has its extracted parasitics beside its database, and its clock tree is propagated.
+set spef [file rootname $::env(INPUT)].spef
+set routed [file exists $spef]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 source scripts/load.tcl
 file mkdir $build/views
 
 # One corner is loaded in each session, so the view carries that corner's own clock-to-output.
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name nbe_tile_$corners $build/views/nbe_tile_$corners.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/nbe_tile.lef

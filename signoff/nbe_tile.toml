@@ -3,6 +3,8 @@ design = "designs/nbe_tile.json"
 
 [files]
 synth = "build/nbe_tile/1_synth.v"
+odb = "build/nbe_tile/11_final.odb"
+gds = "build/nbe_tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,6 +29,17 @@ input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["pf_*", "sf_valid", "sf_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# The chains are idle in the functional mode; their ports keep the budgets of the broadcast and the pair force.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
 
