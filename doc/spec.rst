@@ -224,6 +224,10 @@ column, and each tap feeds a north and a south tile clock pin. The budget is
 flop is more than 595 ps from the clock pin. Skew over all tile flops is at
 most 100 ps.
 
+Inside the tile we budget the skew at 60 ps, so that with 40 ps between the
+column taps the total stays within 100 ps. Run tile-route-2 measured 257.6 ps
+of insertion delay and 58.3 ps of skew at SS.
+
 The broadcast, the stall and the force paths cross the tile boundary at full
 rate. The far tiles cannot be clocked late, so the top's flops are delayed to
 the tiles' internal latency and those paths close with balanced clocks. The
@@ -248,6 +252,32 @@ Every pipeline register group sits behind ``nbe_clock_gate``, the kit's
 integrated clock gate with its test enable on ``scan_en``. Every flop except
 the reset synchronizers is a scan flop. Scan ports are declared in the RTL at
 both levels, with the outputs tied low until scan insertion.
+
+The tile has four chains, stitched by location after placement. The flops are
+split by x into four stripes of equal count, each touching the spine edge;
+each chain runs north through the west half of its stripe and back south
+through the east half, in bands of ten rows. ASAP7's scan flop has only an
+inverting output, so a chain of odd length inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - polarity
+   * - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - 1,657
+     - inverted
+   * - 1 to 3
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,658 each
+     - true
+
+``scan_en`` reaches the 6,631 scan flops and the clock gates through a
+buffer tree that the scan stage builds, because the placer's buffering left
+it a chain too slow for shift mode.
 
 .. include:: spec_arith.rst
 

@@ -81,7 +81,7 @@ include taps and endcaps where the stage has them.
      - thousands
      - not kept
    * - tile-route-2
-     - this commit
+     - 77baee2 (scan stage with the earlier leaf size)
      - tile
      - GDS and whole signoff run
      - +9.5

@@ -10,54 +10,65 @@ force. Forces are bit-exact to the model in `model/`.
 
 ![array after placement, run array-place-1](runs/array_place.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-routing, GDS and the whole `signoff` run are the next milestone.
+The design is **not signed off**. The tile is routed to GDS and its whole
+`signoff` run fails only on the slew of its scan-enable tree, which is listed
+in `signoff/pending`; the top is placed, not yet routed.
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst`, on the RTL of commit 03a5e57
-and the flow of commit b01a04d.
+Figures come from the runs in `runs/runs.rst`: the tile's from run
+tile-route-2 (commit 77baee2), the top's from array-place-1 (commit b01a04d),
+the bench figures from the workload run at commit 6d0231b.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 941 ps at SS 0.63 V 100 C, 5% OCV | tile WNS +65.0 ps, array −2.1 ps, ideal clocks | tile-place-2, array-place-1 |
+| clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +9.5 ps at SS, hold +3.8 ps at FF, routed, extracted | tile-route-2 |
+| clock, top | as above | setup −2.1 ps at placement, ideal clocks | array-place-1 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline) | bench workload |
-| tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 69,498 placed | tile-synth-2, tile-place-2 |
+| tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.6 ps at SS, 147.5 ps at FF | tile-route-2 |
+| tile skew | 60 ps budget of the 100 ps | 58.3 ps at SS | tile-route-2 |
+| tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 78,657 placed after the clock tree and repair | tile-synth-2, tile-route-2 |
 | top cells | about 15,000 (locked bar 45,000 synthesized) | 27,351 synthesized | tile-synth-2 |
-| total cells | about 400,000 | about 871,000 | tile-synth-2 |
+| total cells | about 400,000 | about 978,000 placed (12 x 78,657 + 33,852) | tile-route-2, array-place-1 |
 | outline | about 1.5:1 | 694.7 x 457.1 um, 1.52:1 | array-place-1 |
-| tile utilization | 58% | 58.0% | tile-place-2 |
+| tile utilization | 58% | 58.0% placed, 63% after the clock tree and hold repair | tile-place-2, tile-route-2 |
 | channels | at most 12 um | 10.368 um between tiles, 12.096 um beside SRAMs | array-place-1 |
-| SLVT share | at most 28% of cells | 0% placed (32% after synthesis, swapped to LVT) | tile-place-2 |
+| SLVT share | at most 28% of cells | 0.3% in the routed tile | tile-route-2 |
+| layers | tile M1 to M5, top M1 to M7 | tile: nothing above M5; top not routed | tile-route-2 |
 | pin sides | ID and load west, forces east, AXI south | as specified, floorplan check passes | array-place-1 |
-| insertion delay, skew | at most 595 ps, 100 ps | not measured: no clock tree yet | |
-| static IR drop | 1% tile, 2% top | not measured | |
-| layers | tile M1 to M5, top M1 to M7 | tile pins at M5 at most; not routed yet | |
+| static IR drop | 1% tile, 2% top | tile within 1% (signoff ir passes); top not measured | tile-route-2 |
 
 ## Status
 
 Closed:
-- specification (`doc/spec.rst`), interface (`doc/interface.rst`) and the
-  design review table (`doc/design_review.rst`);
+- specification (`doc/spec.rst`), interface (`doc/interface.rst`), design
+  review table (`doc/design_review.rst`) and test plan
+  (`doc/verification.rst`);
 - the bit-exact model and its 25 tests against floating point;
 - full RTL at full size, passing both testbenches (top: 12 runs, tile: 3
-  runs) under `signoff`'s design and bench checks;
-- tile coverage and mutants (`signoff` coverage and mutants pass at the tile
-  level);
-- constraints by mode, synthesis, floorplan, pins, power grid, scan-flop
-  swap and placement at both levels; the floorplan check; CI.
+  runs), coverage and mutants at both levels under `signoff`;
+- tile: scan chains, clock tree, routing, GDS and views; in its whole
+  `signoff` run lock, placement, size, structure, design, equivalence, grid,
+  crossings, LVS, coverage, parasitics, slack, corners, power, routing,
+  gate simulation, bench, IR drop, exceptions, clocks, constraints, RTL, DRC
+  and mutants pass;
+- own checks, each seen to fail on its bad input: floorplan check, scan
+  shift simulation through every tile chain, tile insertion delay, skew,
+  SLVT share and layers, and a four-state Icarus reset check at both levels;
+- CI (`make ci`, 31 minutes from a fresh copy).
 
-Open (each listed in `signoff/pending` where a check names it):
-- the top's mutant check does not start: with no mutant on, the `edges` run
-  fails on the RTL as Yosys reads it (1 LSB in two force components), while
-  it passes under Verilator;
-- the broadcast select at the top misses by 2.1 ps at placement;
-- scan chains are not stitched; no clock tree, routing, GDS or views of a
-  routed tile; no whole `signoff` run at either level;
-- the design is 2.2 times the planned cell count (see `doc/spec.rst`,
-  section "Sizing record");
-- build stages follow file dates, not contents.
+Open:
+- tile: slew at 168 scan-enable pins (worst 0.419 ns against 0.32 ns at
+  SS), in `signoff/pending`; the scan stage now builds smaller leaves, not
+  yet run;
+- top: the broadcast select misses by 2.1 ps at placement; scan chains,
+  clock tree, routing, GDS and its `signoff` run are not done, nor flat
+  timing across the levels and the top's IR drop;
+- a reset of one edge with `test_mode` high trips the top's check on the
+  tiles' valid bits (see `doc/verification.rst`);
+- the design is 2.4 times the planned cell count (see `doc/spec.rst`,
+  section "Sizing record").
 
 ## Use
 
@@ -65,10 +76,13 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
 Verilator, KLayout and Python 3.
 
-    make ci          # the test command: signoff design and bench checks at both levels,
-                     # early checks, the tile through global placement, floorplan checks
+    make ci          # the test command: model tests, signoff design, bench and mutant
+                     # checks at both levels, early checks, the tile through global
+                     # placement, floorplan checks, the four-state reset check
     make tile        # tile through detailed placement, with its picture
     make array       # top through detailed placement, with its picture
+    make tile-final  # tile to GDS and views; make tile-checks runs its own checks
+    make signoff     # every level and the own checks; fails while the top is unrouted
     python3 -m unittest discover -s model    # model tests
     python3 model/gen_cases.py               # regenerate tests/cases/
 
