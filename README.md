@@ -10,9 +10,10 @@ force. Forces are bit-exact to the model in `model/`.
 
 ![array after placement, run array-place-1](runs/array_place.png)
 
-The design is **not signed off**. The tile is routed to GDS and its whole
-`signoff` run fails only on the slew of its scan-enable tree, which is listed
-in `signoff/pending`; the top is placed, not yet routed.
+The design is **not signed off**. The tile is routed to GDS, and its whole
+`signoff` run ends SIGNOFF OPEN: 25 checks pass and the one open item, the
+slew of its scan-enable tree, is listed in `signoff/pending`. The top is
+placed, not yet routed.
 
 ## Targets and results
 
@@ -38,6 +39,7 @@ the bench figures from the workload run at commit 6d0231b.
 | layers | tile M1 to M5, top M1 to M7 | tile: nothing above M5; top not routed | tile-route-2 |
 | pin sides | ID and load west, forces east, AXI south | as specified, floorplan check passes | array-place-1 |
 | static IR drop | 1% tile, 2% top | tile within 1% (signoff ir passes); top not measured | tile-route-2 |
+| power | no limit | tile 17.6 mW at TT, activity of the tile bench's pairs run | tile-route-2 |
 
 ## Status
 
