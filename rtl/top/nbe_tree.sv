@@ -20,51 +20,53 @@ module nbe_tree
 );
 
   localparam int AXES = 3;
-  localparam int PAIRS = N_TILES / 2;
-  localparam int QUADS = (PAIRS + 1) / 2;
-  localparam int HALVES = (QUADS + 1) / 2;
+  localparam int QUADS = (N_TILES + 3) / 4;
+  localparam int LANES = QUADS * AXES;
 
-  logic [PAIRS*PF_BITS-1:0]   pair_sum;
-  logic [QUADS*PF_BITS-1:0]   quad_sum;
-  logic [QUADS*PF_BITS-1:0]   quad_reg;
-  logic [HALVES*PF_BITS-1:0]  half_sum;
-  logic [PF_BITS-1:0]         total;
-  logic                       quad_valid;
-  logic [ATOM_INDEX_BITS-1:0] quad_index;
-  logic                       quad_clock;
-  logic                       total_clock;
+  logic [N_TILES+3:0][PF_BITS-1:0]   padded;
+  logic [LANES-1:0][FORCE_BITS-1:0]  quad_sum;
+  logic [LANES-1:0][FORCE_BITS-1:0]  quad_carry;
+  logic [LANES-1:0][FORCE_BITS-1:0]  sum_reg;
+  logic [LANES-1:0][FORCE_BITS-1:0]  carry_reg;
+  logic [AXES-1:0][FORCE_BITS-1:0]   total;
+  logic                              quad_valid;
+  logic [ATOM_INDEX_BITS-1:0]        quad_index;
+  logic                              quad_clock;
+  logic                              total_clock;
 
-  // LEVELS 1 AND 2
-  // Tiles 4q to 4q + 3 are neighbors along the spine, and the tile count is even.
-  for (genvar a = 0; a < AXES; a++) begin : g_axis
-    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-      assign pair_sum[PF_BITS*p + FORCE_BITS*a +: FORCE_BITS] =
-        pf_data[2*p][FORCE_BITS*a +: FORCE_BITS] + pf_data[2*p+1][FORCE_BITS*a +: FORCE_BITS];
+  // CARRY-SAVE STAGE
+  // The far tiles' forces cross most of the spine, so the first stage only
+  // compresses each group of four neighbouring tiles to a sum and a carry word
+  // with two rows of full adders. Missing tiles of the last group add zero.
+  assign padded = {{4*PF_BITS{1'b0}}, pf_data};
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_quad
+    for (genvar a = 0; a < AXES; a++) begin : g_axis
+      logic [FORCE_BITS-1:0] w, x, y, z;
+      logic [FORCE_BITS-1:0] first_sum, first_carry;
+
+      assign w = padded[4*q][FORCE_BITS*a +: FORCE_BITS];
+      assign x = padded[4*q+1][FORCE_BITS*a +: FORCE_BITS];
+      assign y = padded[4*q+2][FORCE_BITS*a +: FORCE_BITS];
+      assign z = padded[4*q+3][FORCE_BITS*a +: FORCE_BITS];
+      assign first_sum = w ^ x ^ y;
+      assign first_carry = {(w[FORCE_BITS-2:0] & x[FORCE_BITS-2:0]) | (w[FORCE_BITS-2:0] & y[FORCE_BITS-2:0]) |
+                            (x[FORCE_BITS-2:0] & y[FORCE_BITS-2:0]), 1'b0};
+      assign quad_sum[AXES*q+a] = first_sum ^ first_carry ^ z;
+      assign quad_carry[AXES*q+a] = {(first_sum[FORCE_BITS-2:0] & first_carry[FORCE_BITS-2:0]) |
+                                     (first_sum[FORCE_BITS-2:0] & z[FORCE_BITS-2:0]) |
+                                     (first_carry[FORCE_BITS-2:0] & z[FORCE_BITS-2:0]), 1'b0};
     end
+  end
 
-    for (genvar q = 0; q < QUADS; q++) begin : g_quad
-      if (2*q + 1 < PAIRS) begin : g_two
-        assign quad_sum[PF_BITS*q + FORCE_BITS*a +: FORCE_BITS] =
-          pair_sum[PF_BITS*(2*q) + FORCE_BITS*a +: FORCE_BITS] + pair_sum[PF_BITS*(2*q+1) + FORCE_BITS*a +: FORCE_BITS];
-      end else begin : g_one
-        assign quad_sum[PF_BITS*q + FORCE_BITS*a +: FORCE_BITS] = pair_sum[PF_BITS*(2*q) + FORCE_BITS*a +: FORCE_BITS];
+  // FINAL ADDITION
+  // Sums wrap at the force width, as in the model.
+  always_comb begin
+    for (int a = 0; a < AXES; a++) begin
+      total[a] = '0;
+      for (int q = 0; q < QUADS; q++) begin
+        total[a] = total[a] + sum_reg[AXES*q+a] + carry_reg[AXES*q+a];
       end
-    end
-
-    // LEVELS 3 AND 4
-    for (genvar h = 0; h < HALVES; h++) begin : g_half
-      if (2*h + 1 < QUADS) begin : g_two
-        assign half_sum[PF_BITS*h + FORCE_BITS*a +: FORCE_BITS] =
-          quad_reg[PF_BITS*(2*h) + FORCE_BITS*a +: FORCE_BITS] + quad_reg[PF_BITS*(2*h+1) + FORCE_BITS*a +: FORCE_BITS];
-      end else begin : g_one
-        assign half_sum[PF_BITS*h + FORCE_BITS*a +: FORCE_BITS] = quad_reg[PF_BITS*(2*h) + FORCE_BITS*a +: FORCE_BITS];
-      end
-    end
-
-    if (HALVES > 1) begin : g_two
-      assign total[FORCE_BITS*a +: FORCE_BITS] = half_sum[FORCE_BITS*a +: FORCE_BITS] + half_sum[PF_BITS + FORCE_BITS*a +: FORCE_BITS];
-    end else begin : g_one
-      assign total[FORCE_BITS*a +: FORCE_BITS] = half_sum[FORCE_BITS*a +: FORCE_BITS];
     end
   end
 
@@ -87,7 +89,8 @@ module nbe_tree
 
   always_ff @(posedge quad_clock) begin
     quad_index <= slot_index;
-    quad_reg <= quad_sum;
+    sum_reg <= quad_sum;
+    carry_reg <= quad_carry;
   end
 
   // SECOND REGISTER STAGE
