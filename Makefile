@@ -17,17 +17,13 @@ TILE_VIEWS := build/nbe_tile/views/nbe_tile.lef $(foreach corner,slow typical fa
 
 # CONTENT STAMPS
 # Stages depend on hashes of their sources rather than on file dates, so a fresh checkout
-# over a kept build folder rebuilds only what changed in content.
+# over a kept build folder rebuilds only what changed in content. The stamps are brought up
+# to date whenever the Makefile is read, and a stamp file changes only with its source.
 STAMP_DIR := build/stamps
+STAMP_SOURCES := $(sort $(shell find rtl flow scripts constraints tb tests -type f))
+$(shell for f in $(STAMP_SOURCES); do s=$(STAMP_DIR)/$$f.sha1; mkdir -p $${s%/*}; sha1sum $$f > $$s.next; \
+  if cmp -s $$s.next $$s; then rm $$s.next; else mv $$s.next $$s; fi; done)
 stamped = $(patsubst %,$(STAMP_DIR)/%.sha1,$(1))
-
-$(STAMP_DIR)/%.sha1: % FORCE
-	@mkdir -p $(@D)
-	@sha1sum $< > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-
-.PHONY: FORCE
-FORCE:
 
 # SYNTHESIS
 # The platform sets its own list of cells that are not used, so the list is passed on the command line, where it wins.
@@ -41,7 +37,8 @@ build/nbe_tile/1_synth.v: $(call stamped,$(TILE_RTL)) $(call stamped,flow/nbe_ti
 	$(call orfs,nbe_tile) $(CURDIR)/build/nbe_tile/orfs/results/asap7/nbe_tile/base/1_2_yosys.v > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	cp build/nbe_tile/orfs/results/asap7/nbe_tile/base/1_2_yosys.v $@
 
-build/nbe_array/1_synth.v: $(call stamped,$(ARRAY_RTL)) $(TILE_VIEWS) $(call stamped,flow/nbe_array/config.mk) $(call stamped,flow/nbe_array/units.tcl) $(call stamped,constraints/nbe_array.func.sdc)
+# The array's synthesis reads the tile's Liberty only for its pins, which the tile's RTL sets, so the views need only exist.
+build/nbe_array/1_synth.v: $(call stamped,$(ARRAY_RTL) rtl/tile/nbe_tile.sv) $(call stamped,flow/nbe_array/config.mk) $(call stamped,flow/nbe_array/units.tcl) $(call stamped,constraints/nbe_array.func.sdc) | $(TILE_VIEWS)
 	@mkdir -p $(@D)/logs
 	$(call orfs,nbe_array) $(CURDIR)/build/nbe_array/orfs/results/asap7/nbe_array/base/1_2_yosys.v > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	cp build/nbe_array/orfs/results/asap7/nbe_array/base/1_2_yosys.v $@
@@ -86,7 +83,7 @@ build/nbe_array/6_place.png: build/nbe_array/6_place.odb $(call stamped,scripts/
 
 # TILE BACK END
 # Each stage reads the database of the stage before it, so a new netlist runs through every stage again. From the clock tree on, the slow and fast corners are loaded together.
-build/nbe_tile/7_scan.odb: build/nbe_tile/6_place.odb $(call stamped,scripts/tile_scan.tcl) $(call stamped,$(call SETTINGS,nbe_tile))
+build/nbe_tile/7_scan.odb: build/nbe_tile/6_place.odb $(call stamped,scripts/tile_scan.tcl scripts/scan_common.tcl) $(call stamped,$(call SETTINGS,nbe_tile))
 	$(call stage,nbe_tile,$<,tile_scan)
 
 build/nbe_tile/8_cts.odb: build/nbe_tile/7_scan.odb $(call stamped,scripts/tile_cts.tcl)
@@ -99,24 +96,79 @@ ROUTE_CORES ?= 8
 build/nbe_tile/10_route.odb: build/nbe_tile/9_groute.odb $(call stamped,scripts/tile_route.tcl)
 	$(call stage,nbe_tile,$<,tile_route,CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_CORES))
 
-build/nbe_tile/11_final.odb: build/nbe_tile/10_route.odb $(call stamped,scripts/tile_final.tcl)
-	$(call stage,nbe_tile,$<,tile_final,CORNERS="slow fast")
+# ECO
+# The routed database is extracted in a session of its own, and the repair reads those parasitics, so that it sees the routed wires. Only the nets of changed cells are routed again.
+build/%/10_route.spef: build/%/10_route.odb $(call stamped,scripts/extract.tcl)
+	LEVEL=$* BUILD_DIR=build/$* INPUT=$< OUTPUT=$@ SDC=constraints/$*.func.sdc DONT_USE="$(DONT_USE)" \
+	  $(OPENROAD) scripts/extract.tcl > build/$*/logs/10_extract.log 2>&1 || (tail -20 build/$*/logs/10_extract.log; false)
 
-build/nbe_tile/final.gds: build/nbe_tile/11_final.odb $(call stamped,scripts/tile_gds.py)
-	python3 scripts/tile_gds.py build/nbe_tile/11_final.def $@ nbe_tile > build/nbe_tile/logs/gds.log 2>&1 || (tail -20 build/nbe_tile/logs/gds.log; false)
+build/%/10_eco.odb: build/%/10_route.odb build/%/10_route.spef $(call stamped,scripts/eco.tcl)
+	$(call stage,$*,$<,eco,CORNERS="slow fast" SPEF=build/$*/10_route.spef ROUTE_THREADS=$(ROUTE_CORES))
+
+build/nbe_tile/11_final.odb: build/nbe_tile/10_eco.odb $(call stamped,scripts/final.tcl)
+	$(call stage,nbe_tile,$<,final,CORNERS="slow fast")
+
+build/nbe_tile/final.gds: build/nbe_tile/11_final.odb $(call stamped,scripts/gds.py)
+	python3 scripts/gds.py build/nbe_tile/11_final.def $@ nbe_tile > build/nbe_tile/logs/gds.log 2>&1 || (tail -20 build/nbe_tile/logs/gds.log; false)
 
 build/nbe_tile/11_final.png: build/nbe_tile/11_final.odb $(call stamped,scripts/layout_image.py)
 	python3 scripts/layout_image.py build/nbe_tile/11_final.def $@
 
+# ARRAY BACK END
+# The tiles' chain list and Liberty views are inputs from here on: the chains are joined through the tiles, and the tree is balanced to the tiles' internal latency.
+build/nbe_array/7_scan.odb: build/nbe_array/6_place.odb build/nbe_tile/scan_chains.txt $(call stamped,scripts/array_scan.tcl scripts/scan_common.tcl)
+	$(call stage,nbe_array,$<,array_scan)
+
+build/nbe_array/8_cts.odb: build/nbe_array/7_scan.odb $(TILE_VIEWS) $(call stamped,scripts/array_cts.tcl)
+	$(call stage,nbe_array,$<,array_cts,CORNERS="slow fast")
+
+build/nbe_array/9_groute.odb: build/nbe_array/8_cts.odb $(call stamped,scripts/array_global_route.tcl)
+	$(call stage,nbe_array,$<,array_global_route,CORNERS="slow fast")
+
+build/nbe_array/10_route.odb: build/nbe_array/9_groute.odb $(call stamped,scripts/array_route.tcl)
+	$(call stage,nbe_array,$<,array_route,CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_CORES))
+
+build/nbe_array/11_final.odb: build/nbe_array/10_eco.odb $(call stamped,scripts/final.tcl)
+	$(call stage,nbe_array,$<,final,CORNERS="slow fast")
+
+# The SRAMs have no layout in the kit, so their cells stay empty and the sign-off takes them as black boxes.
+ARRAY_MACRO_LEFS := $(foreach ram,256x256 64x256 64x28,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_$(ram).lef) build/nbe_tile/views/nbe_tile.lef
+build/nbe_array/final.gds: build/nbe_array/11_final.odb build/nbe_tile/final.gds $(call stamped,scripts/gds.py)
+	python3 scripts/gds.py build/nbe_array/11_final.def $@ nbe_array --lef $(ARRAY_MACRO_LEFS) --macro-gds build/nbe_tile/final.gds \
+	  --allow-empty 'fakeram7_*' > build/nbe_array/logs/gds.log 2>&1 || (tail -20 build/nbe_array/logs/gds.log; false)
+
+build/nbe_array/11_final.png: build/nbe_array/11_final.odb $(call stamped,scripts/layout_image.py)
+	python3 scripts/layout_image.py build/nbe_array/11_final.def $@ $(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef build/nbe_tile/views/nbe_tile.lef
+
+.PHONY: array-scan array-cts array-groute array-route array-final
+array-scan: build/nbe_array/7_scan.odb
+array-cts: build/nbe_array/8_cts.odb
+array-groute: build/nbe_array/9_groute.odb
+array-route: build/nbe_array/10_route.odb
+array-final: build/nbe_array/final.gds build/nbe_array/11_final.png
+
 # TILE VIEWS
-# The array is synthesized and placed against an abstract and timing views of the placed tile, written one corner per session. CI takes them from the global placement, which serves the array's synthesis as well.
-TILE_VIEW_SOURCE ?= 6_place
+# The array is built against an abstract and timing views of the routed tile, written one corner per session. CI, which does not route, takes them from the global placement, which serves the array's synthesis.
+# With TILE_VIEWS_AS_BUILT=1 the array takes the views that stand in the build folder, so that it can be built while the tile runs again.
+TILE_VIEW_SOURCE ?= 11_final
+ifeq ($(TILE_VIEWS_AS_BUILT),1)
+$(TILE_VIEWS):
+	test -f $@
+else
 $(TILE_VIEWS) &: build/nbe_tile/$(TILE_VIEW_SOURCE).odb $(call stamped,scripts/tile_views.tcl)
 	mkdir -p build/nbe_tile/logs
 	for corner in slow typical fast; do \
 	  LEVEL=nbe_tile BUILD_DIR=build/nbe_tile INPUT=$< SDC=constraints/nbe_tile.func.sdc DONT_USE="$(DONT_USE)" CORNERS=$$corner \
 	    $(OPENROAD) scripts/tile_views.tcl > build/nbe_tile/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
+endif
+
+ifeq ($(TILE_VIEWS_AS_BUILT),1)
+build/nbe_tile/scan_chains.txt:
+	test -f $@
+else
+build/nbe_tile/scan_chains.txt: build/nbe_tile/7_scan.odb
+endif
 
 # SCAN SHIFT SIMULATION
 # A netlist written from a stage's database is shifted through every chain in Icarus, against the lengths and polarities in the scan stage's chain list. The case cuts chain 2, which the simulation must report.
@@ -186,7 +238,7 @@ floorplan-check-case: build/nbe_tile/5_global_place.odb tests/cases/floorplan_ba
 # Insertion delay and skew at both corners, the SLVT share and the routing layers, on the routed tile. The checker must fail each item on the damaged copy.
 layout_check = LEVEL=nbe_tile BUILD_DIR=build/nbe_tile INPUT=build/nbe_tile/11_final.odb SDC=constraints/nbe_tile.func.sdc DONT_USE="$(DONT_USE)" CORNERS="slow fast"
 
-build/nbe_tile/layout_check.txt: build/nbe_tile/11_final.odb $(call stamped,scripts/check_tile_layout.tcl)
+build/nbe_tile/layout_check.txt: build/nbe_tile/11_final.odb $(call stamped,scripts/check_tile_layout.tcl scripts/layout_common.tcl)
 	$(layout_check) $(OPENROAD) scripts/check_tile_layout.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
@@ -202,9 +254,26 @@ tile-layout-check-case: build/nbe_tile/11_final.odb scripts/check_tile_layout.tc
 	grep -q '^FAIL  SLVT share' build/nbe_tile/layout_check_case.txt
 	grep -q '^FAIL  [0-9]* routing shapes' build/nbe_tile/layout_check_case.txt
 
+# ARRAY LAYOUT CHECKS
+# The SLVT share over the whole array, with the tiles' counts from their own check, and the routing layers of the routed top. The checker must fail both items on the damaged copy.
+array_layout_check = LEVEL=nbe_array BUILD_DIR=build/nbe_array INPUT=build/nbe_array/11_final.odb SDC=constraints/nbe_array.func.sdc DONT_USE="$(DONT_USE)"
+
+build/nbe_array/layout_check.txt: build/nbe_array/11_final.odb build/nbe_tile/layout_check.txt $(call stamped,scripts/check_array_layout.tcl scripts/layout_common.tcl)
+	$(array_layout_check) $(OPENROAD) scripts/check_array_layout.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+.PHONY: array-layout-check array-layout-check-case
+array-layout-check: build/nbe_array/layout_check.txt
+
+array-layout-check-case: build/nbe_array/11_final.odb scripts/check_array_layout.tcl tests/cases/layout_bad_array.tcl
+	! $(array_layout_check) CASE=tests/cases/layout_bad_array.tcl $(OPENROAD) scripts/check_array_layout.tcl > build/nbe_array/layout_check_case.txt 2>&1
+	grep -E '^(FAIL|pass|layout)' build/nbe_array/layout_check_case.txt
+	grep -q '^FAIL  SLVT share' build/nbe_array/layout_check_case.txt
+	grep -q '^FAIL  [0-9]* routing shapes' build/nbe_array/layout_check_case.txt
+
 design:
-	signoff run signoff/nbe_tile.toml --only lock,design,bench,mutants --out build/signoff/nbe_tile.design -j $(CORES)
-	signoff run signoff/nbe_array.toml --only lock,design,bench,mutants --out build/signoff/nbe_array.design -j $(CORES)
+	signoff run signoff/nbe_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/nbe_tile.design -j $(CORES)
+	signoff run signoff/nbe_array.toml --only lock,design,bench,coverage,mutants --out build/signoff/nbe_array.design -j $(CORES)
 
 model-test:
 	python3 -m unittest discover -s model

@@ -31,6 +31,8 @@ set axil_outputs [get_ports -filter "direction == output" axil_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat [get_ports {clk cfg_clk rst_n cfg_rst_n}] $id_inputs $load_inputs [get_ports fo_ready] $axil_inputs]
 set_load 4 [get_ports {id_ready ld_ready fo_valid fo_data[*]}]
 set_load 4 $axil_outputs
+# The tiles' timing views were written with a BUFx4 driving each input, and their setup times do not follow the input slew, so the top keeps the slew at every pin well below the library's limit.
+set_max_transition 150 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -127,7 +127,7 @@ The limit from an accepted ID word to its reduced record on ``fo_valid`` is
      - 4
    * - tile, pins to pins (``TILE_LATENCY``)
      - at most 32
-   * - adder tree, 4 levels in 2 register stages
+   * - adder tree, 2 register stages
      - 2
    * - output FIFO and output register
      - 2
@@ -278,6 +278,41 @@ inverting output, so a chain of odd length inverts.
 ``scan_en`` reaches the 6,631 scan flops and the clock gates through a
 buffer tree that the scan stage builds, because the placer's buffering left
 it a chain too slow for shift mode.
+
+The array has eight chains. Each starts at its ``scan_in`` pin on the south
+edge, runs through one eighth of the spine's scan flops (split by x and
+taken in bands of ten rows), then through one tile chain of each of the six
+tiles in its half of the array, and ends at its ``scan_out`` pin. Chain
+4h + t takes tile chain t of every tile in half h (west h = 0, east h = 1).
+The tiles' scan inputs, tied low in the RTL, are joined at this stage. The
+reset synchronizers' flops are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - spine flops
+     - flops in all
+     - polarity
+   * - 0
+     - 619
+     - 10,561
+     - inverted
+   * - 1 to 3
+     - 620 each
+     - 10,568 each
+     - true
+   * - 4
+     - 620
+     - 10,562
+     - true
+   * - 5 to 7
+     - 620 each
+     - 10,568 each
+     - true
+
+The scan stage rebuilds ``scan_en`` at the array as it does in the tile, with
+eight columns of twelve leaves for about 5,000 loads.
 
 .. include:: spec_arith.rst
 

@@ -32,7 +32,8 @@ Units
      - run state, preload sequence, stall register, tile mirror, drain
        control, tile reset register
    * - ``nbe_tree``
-     - adder tree, four levels in two register stages
+     - adder tree in two register stages: carry-save words of each group of
+       four tiles, then one addition of all words
    * - ``nbe_force_out``
      - drain register, output FIFO with two write ports, output register
    * - ``nbe_axil``, ``nbe_regs``
@@ -72,10 +73,10 @@ from ``nbe_pkg`` (28 at this writing).
      - tile last stage, on ``pf_*``; mirror last stage
      -
    * - 5 + ``TILE_LATENCY``
-     - tree stage 1 (levels 1 and 2)
+     - tree stage 1 (sum and carry word of each group of four tiles)
      -
    * - 6 + ``TILE_LATENCY``
-     - tree stage 2 (levels 3 and 4), FIFO write at its end
+     - tree stage 2 (all words of an axis added), FIFO write at its end
      -
    * - 7 + ``TILE_LATENCY``
      - FIFO

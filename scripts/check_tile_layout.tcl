@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source scripts/load.tcl
+source scripts/layout_common.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
@@ -33,65 +34,11 @@ foreach corner {slow fast} {
 }
 
 # SLVT SHARE
-# Fillers, decaps and taps have no function and are not counted.
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
+lassign [slvt_cells $block] slvt cells
 check [expr {$slvt <= 0.28 * $cells}] [format "SLVT share %.1f%% (%d of %d cells) at most 28%%" [expr {100.0 * $slvt / $cells}] $slvt $cells]
 
 # ROUTING LAYERS
-# Every wire and via of every net, supplies too, stays at or below M5.
-set top_level [[$tech findLayer $max_layer] getRoutingLevel]
-set high {}
-proc level {layer} {
-  if {[$layer getType] eq "ROUTING"} {
-    return [$layer getRoutingLevel]
-  }
-  return [[$layer getUpperLayer] getRoutingLevel]
-}
-set decoder [odb::dbWireDecoder]
-set shapes 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $decoder begin $wire
-    set layered [lmap name {PATH JUNCTION SHORT VWIRE VIA TECH_VIA} {set odb::dbWireDecoder_$name}]
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode in $layered} {
-        set layer [$decoder getLayer]
-        incr shapes
-        if {[level $layer] > $top_level} {
-          lappend high "[$net getName] ([$layer getName])"
-        }
-      }
-    }
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      incr shapes
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        set layer [$via getTopLayer]
-      } else {
-        set layer [$box getTechLayer]
-      }
-      if {[level $layer] > $top_level} {
-        lappend high "[$net getName] ([$layer getName])"
-      }
-    }
-  }
-}
-set high [lsort -unique $high]
+lassign [shapes_above $block $max_layer] shapes high
 check [expr {$shapes > 0 && [llength $high] == 0}] "$shapes routing shapes, none above $max_layer ([llength $high] nets: [lrange $high 0 2])"
 
 puts "layout check: $failures failed"

@@ -44,10 +44,10 @@ estimate_parasitics -placement
 report_corners "after tree"
 
 # TIMING REPAIR
-# Setup is repaired at both corners first, then hold with a margin of 15 ps, which the scan chains need most. With 10 ps, one fast-corner path was 0.6 ps short at sign-off.
+# Setup is repaired at both corners first, then hold with a margin of 20 ps, which the scan chains need most. With 10 ps, one fast-corner path was 0.6 ps short at sign-off (tile-route-1); with 15 ps, 3.8 ps were left (tile-route-2), less than the 4 to 6 ps by which a block's hold reads worse in flat timing.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 global_connect

@@ -32,7 +32,7 @@ report_corners "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_groute_congestion_repair.rpt
 global_connect

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/nbe_array/1_synth.v"
+odb = "build/nbe_array/11_final.odb"
+gds = "build/nbe_array/final.gds"
 
 # PORTS
 [[timing.port]]
@@ -44,4 +46,5 @@ reason = "scan flops replace the plain flops after synthesis and the chains are 
 [[macro]]
 name = "nbe_tile"
 lef = "build/nbe_tile/views/nbe_tile.lef"
+gds = "build/nbe_tile/final.gds"
 lib = { slow = "build/nbe_tile/views/nbe_tile_slow.lib", typical = "build/nbe_tile/views/nbe_tile_typical.lib", fast = "build/nbe_tile/views/nbe_tile_fast.lib" }
