@@ -105,6 +105,8 @@ build/%/10_route.spef: build/%/10_route.odb $(call stamped,scripts/extract.tcl)
 build/%/10_eco.odb: build/%/10_route.odb build/%/10_route.spef $(call stamped,scripts/eco.tcl)
 	$(call stage,$*,$<,eco,CORNERS="slow fast" SPEF=build/$*/10_route.spef ROUTE_THREADS=$(ROUTE_CORES))
 
+build/nbe_array/10_eco.odb: $(call stamped,flow/nbe_array/constraints.tcl)
+
 build/nbe_tile/11_final.odb: build/nbe_tile/10_eco.odb $(call stamped,scripts/final.tcl)
 	$(call stage,nbe_tile,$<,final,CORNERS="slow fast")
 
@@ -128,7 +130,8 @@ build/nbe_array/9_groute.odb: build/nbe_array/8_cts.odb $(call stamped,scripts/a
 build/nbe_array/10_route.odb: build/nbe_array/9_groute.odb $(call stamped,scripts/array_route.tcl)
 	$(call stage,nbe_array,$<,array_route,CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_CORES))
 
-build/nbe_array/11_final.odb: build/nbe_array/10_eco.odb $(call stamped,scripts/final.tcl)
+# The array's setup misses come from its clock tree, which an ECO cannot mend, so its final stage reads the routed database until the tree is rebuilt.
+build/nbe_array/11_final.odb: build/nbe_array/10_route.odb $(call stamped,scripts/final.tcl)
 	$(call stage,nbe_array,$<,final,CORNERS="slow fast")
 
 # The SRAMs have no layout in the kit, so their cells stay empty and the sign-off takes them as black boxes.
@@ -286,12 +289,23 @@ ci:
 	$(MAKE) TILE_VIEW_SOURCE=5_global_place model-test design early floorplan-check floorplan-check-case xreset xreset-case
 
 # SIGN-OFF
-# The whole check at each level, with the project's own scripts. The top is not routed yet, so its run fails.
-signoff: tile-final tile-checks xreset xreset-case
-	signoff run signoff/nbe_tile.toml --out build/signoff/nbe_tile -j $(CORES)
-	signoff run signoff/nbe_array.toml --out build/signoff/nbe_array -j $(CORES)
+# The whole check at each level, the tile first, since the array's run reads the tile's verdict. The project's own checks then all run, and the target fails if any of them fails.
+OWN_CHECKS := tile-checks array-layout-check array-layout-check-case flat-timing flat-timing-case \
+  array-scan-sim array-scan-sim-case xreset xreset-case
+.PHONY: own-checks
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+signoff: tile-final array-final
+	status=0; \
+	signoff run signoff/nbe_tile.toml --out build/signoff/nbe_tile -j $(CORES) || status=1; \
+	signoff run signoff/nbe_array.toml --out build/signoff/nbe_array -j $(CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/nbe_tile build/nbe_array build/signoff
 
 include tests/xreset/xreset.mk
+include tests/flat/flat.mk
+include tests/scan/array_scan.mk

@@ -53,6 +53,19 @@ for each bit, at the widths that the pair arithmetic needs to stay within
 its stated accuracy. The locked limit of 48,000 cells for the tile allows
 72,000 synthesized logic cells, so the tile has about 5,000 cells of room.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 31d1900, the carry-save adder tree. From there
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
+
+The die that the frozen RTL gives is 694.656 x 457.056 um (317,497 um\ :sup:`2`,
+1.52:1): two banks of six tiles of 103.68 x 164.16 um at 58% utilization,
+channels of 10.368 um between tiles, the 108 um spine with 12.096 um
+channels beside the SRAM row, and a margin of 10.368 um (runs array-place-3
+and tile-place-2).
+
 Clocks and modes
 ----------------
 
@@ -217,22 +230,32 @@ Clock tree
 ----------
 
 ``clk`` enters at the south centre and runs up the channel between the two
-middle tiles of the south bank to the spine centre. A balanced trunk along
-the spine on M6 and M7, at double width and spacing, reaches one tap per
-column, and each tap feeds a north and a south tile clock pin. The budget is
-200 ps from the pin to a tile clock pin and 300 ps inside a tile, so no tile
-flop is more than 595 ps from the clock pin. Skew over all tile flops is at
-most 100 ps.
+middle tiles of the south bank to the spine centre, with one repeater half
+way. From the centre a line runs along the spine to each side, with a
+repeater at every column but the nearest, and each column has a tap that
+drives its north and its south tile clock pin. The spine's flops and clock
+gates hang on a root of their own at the centre, below which the tree
+builder makes their tree, and ``cfg_clk`` gets a tree of its own from its
+pin.
 
-Inside the tile we budget the skew at 60 ps, so that with 40 ps between the
-column taps the total stays within 100 ps. Run tile-route-2 measured 257.6 ps
-of insertion delay and 58.3 ps of skew at SS.
+ASAP7's buffers are slow at the slow corner (about 35 ps for a BUFx16f
+before any wire), so the repeaters stand about 110 um apart and the taps of
+the near columns are padded with delay buffers until every tile clock pin is
+within 10 ps of the latest. The tiles' flops are clocked the tile's own
+insertion delay after their clock pin (the clock tree path of its timing
+view). The broadcast, the stall and the force paths cross the tile boundary
+at full rate and the far tiles cannot be clocked late, so the spine's root
+and then ``cfg_clk`` are delayed by chains of buffers until the mean clock
+arrival at their flops meets the tiles' flops within 10 ps. The SRAM clock
+pins are taken off the clock before the tree is built and joined to the leaf
+of the nearest spine flop afterwards.
 
-The broadcast, the stall and the force paths cross the tile boundary at full
-rate. The far tiles cannot be clocked late, so the top's flops are delayed to
-the tiles' internal latency and those paths close with balanced clocks. The
-SRAM clock pins join the register tree after the tree is built. ``cfg_clk``
-gets a small tree balanced to ``clk`` at the registers that exchange data.
+The budget is 595 ps from the ``clk`` pin to any tile flop and 100 ps of
+skew over all tile flops. Inside the tile we budget 300 ps of insertion
+delay and 60 ps of skew, which leaves about 300 ps for the trunk and 40 ps
+between the column taps. Run array-cts-5 estimated the tile clock pins at
+320 to 329 ps at SS from placement parasitics, so the tiles' flops come to
+about 570 ps.
 
 Power
 -----

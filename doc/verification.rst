@@ -369,6 +369,62 @@ when the slot in stage 9 is live. That slot was live when it entered stage
 neither. The extra loads are never used. The check replaces such a mutant
 when its proof completes, which it did not on the whole array.
 
+Own checks of the layout
+------------------------
+
+``signoff`` does not trace scan chains, time the two levels together or
+count cells across the hierarchy, so the project runs these checks itself.
+Each has a damaged case in ``tests/cases/`` that it must fail, and its make
+target fails when the check fails or cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - what it judges
+     - damaged case
+   * - floorplan
+     - ``floorplan-check``
+     - tile utilization, pin edge, outline, channels, pin sides
+     - a pin moved off the south edge
+   * - tile layout
+     - ``tile-layout-check``
+     - insertion delay at most 300 ps and skew at most 60 ps inside the
+       tile at SS and FF, SLVT share, nothing above M5
+     - loaded clock nets, a third of the cells SLVT, a wire on M6
+   * - array layout
+     - ``array-layout-check``
+     - SLVT share over the whole array (top cells and each tile's count),
+       nothing above M7
+     - a tile report with 90% SLVT, a wire on M8
+   * - tile scan shift
+     - ``tile-scan-sim``
+     - every tile chain's length and polarity, in Icarus
+     - chain 2 cut
+   * - array scan shift
+     - ``array-scan-sim``
+     - every array chain through the spine and six tiles, in Verilator with
+       the tile compiled once for its twelve instances
+     - chain 5 cut between two tiles
+   * - flat timing
+     - ``flat-timing``
+     - both levels in OpenSTA with every tile as its routed netlist and SPEF,
+       one corner per session: the stall to every tile clock-gate enable,
+       the broadcast into the end columns and into every tile, the whole
+       design, insertion delay at most 595 ps and skew at most 100 ps over
+       all tile flops
+     - 400 ps on one tile's clock wire and 1 ns on the stall wire
+   * - four-state reset
+     - ``xreset``
+     - no control output unknown after reset, in Icarus
+     - a reset that is never asserted
+
+The array scan simulation has two states only, so a floating scan input
+reads as a constant. That still fails its chain, which the cut case shows.
+It found the tree builder's cloned clock gate without a clock (run
+array-cts-6, see runs/).
+
 What is not covered
 -------------------
 

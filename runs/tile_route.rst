@@ -1,9 +1,10 @@
 Tile back end
 =============
 
-Runs tile-route-1 and tile-route-2: scan chains, clock tree, global and
+Runs tile-route-1 to tile-route-3: scan chains, clock tree, global and
 detailed routing on M1 to M5, fill, GDS and the tile's views, then the whole
-``signoff`` check. Both start from the placed tile of tile-place-2.
+``signoff`` check. All start from the placed tile of tile-place-2, and
+tile-route-3 ends with the ECO runs tile-eco-1 to tile-eco-5.
 
 tile-route-1 reached GDS, and ``signoff`` found three faults in it:
 
@@ -68,3 +69,39 @@ the scan chains, and FF hold has 3.8 ps to spare.
 
 .. image:: tile_final.png
    :width: 300
+
+tile-route-3
+------------
+
+For tile-route-3 the scan stage built 8 columns of 16 leaves for
+``scan_en`` (6,664 loads), and the hold margin went from 15 to 20 ps, since
+a block's hold reads 4 to 6 ps worse in flat timing than alone. That cost
+10,376 hold buffers at the clock tree stage (7,265 before) and 64%
+utilization, and the routed tile came out 56.7 ps short of setup at SS on
+one weakly driven path::
+
+    stationary_type[0]$_DFF_P_/QN (SDFHx1)   148.4 ps slew, 121.7 ps
+    _1848_/Y (INVx1_ASAP7_75t_R)            252.5 ps slew, 180.9 ps
+    pair_class/_08515_/Y (XNOR2x2)                         115.9 ps
+    ...                                     -56.7   slack (VIOLATED)
+
+The ECO stage reads a SPEF extracted in a session of its own and repairs
+on it. A first ECO that resized and moved cells (tile-eco-1) made the
+detailed router rework the whole tile, and it still had 1,327 markers after
+ten iterations, so it was stopped. The stage now tries threshold-voltage
+swaps first, which keep each cell's footprint. The resizer's changes make
+the global router drop the wiring of the touched nets, swaps too, which
+left four nets open in the GDS of tile-eco-3 (``signoff`` lvs: opens), so
+those nets are routed again. In tile-eco-4 two swaps gave +2.6 ps in the
+stage and −6.2 ps in ``signoff`` (one path, ``rst_n`` to
+``last_gate.icg/ENA``), so tile-eco-5 swaps with a setup margin of 20 ps::
+
+    routed slow: setup wns -56.7 tns -601.5, hold wns 37.0 tns 0.0 ps
+    after threshold swaps slow: setup wns 20.5 tns 0.0, hold wns 37.0 tns 0.0 ps
+    eco: threshold swaps only, their nets routed again
+
+The scan-enable slew that tile-route-2 missed passes in tile-eco-4's
+``signoff`` run, and its pending row is removed. That run also passed drc,
+lvs, ir (0.19%), power (18.0 mW), clocks and mutants, and the tile's own
+checks read an insertion delay of 257.2 ps and a skew of 59.3 ps at SS
+(budget 60 ps).

@@ -152,6 +152,24 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# CLONED CLOCK GATES
+# The tree builder may clone a clock gate to split its loads and, for nets named with -clk_nets, leaves the clone's clock pin unconnected. Each clone takes the clock of the gate it was cloned from, and any sequential cell or clock gate still without a clock stops the stage.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original] || [set source [$block findInst $original]] eq "NULL"} {
+    error "clock gate [$inst getName] has no clock and no original to take it from"
+  }
+  [$inst findITerm CLK] connect [[$source findITerm CLK] getNet]
+  puts "cloned clock gate: [$inst getName] clocked like $original"
+}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+    error "[$inst getName] ([[$inst getMaster] getName]) has no clock"
+  }
+}
+
 estimate_parasitics -placement
 
 # LATENCY BALANCE

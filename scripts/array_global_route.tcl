@@ -8,9 +8,11 @@ set_false_path -setup -from [get_ports scan_in[*]]
 set_false_path -setup -to [get_ports scan_out[*]]
 
 # LAYERS
-# Signals use M2 to M7 and cross the tiles on M6 and M7. The clock keeps to M4 and above.
+# Signals use M2 to M7 and cross the tiles on M6 and M7. The clock keeps to M4 and above. The broadcast and the forces of the west tiles pass over the SRAM row, which blocks M1 to M4, so M6 carries most of them: with the flow's 0.25 on every layer, M6 and M4 overflowed there by 1,455 edges, and with 0.05 on M6 and M7 and 0.15 on M4 and M5 by 23.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.05
 
 # GLOBAL ROUTE
 pin_access
@@ -30,17 +32,7 @@ proc report_corners {stage} {
 report_corners "global route"
 
 # REPAIR ON ROUTED ESTIMATES
-# Only the nets that repair or legalization change are routed again.
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 20
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/9_groute_congestion_repair.rpt
-global_connect
-check_placement -verbose
-estimate_parasitics -global_routing
-report_corners "after repair"
+# Not done on the array yet. With routed estimates, repair_design over all 60,000 nets had not finished its first pass after 18 minutes (run array-groute-2), and hold repair under the incremental global router had not finished 2,332 endpoints after 20 minutes (run array-groute-3). Most setup misses come from the spine's clock arriving about 240 ps later than the placement estimates gave, which no logic repair mends.
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rule, so there is nothing to repair.
