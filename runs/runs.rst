@@ -91,6 +91,69 @@ include taps and endcaps where the stage has them.
      - 0
      - 78,657 cells, 10,497 um\ :sup:`2`, 63%
 
+   * - tile-route-3
+     - 2830b63
+     - tile
+     - detailed route, hold margin 20 ps
+     - −56.7
+     - −601.5
+     - +9.2 at FF
+     - 0
+     - 0
+     - 81,540 cells, 64%
+   * - tile-eco-5
+     - 843c977
+     - tile
+     - ECO (threshold swaps), GDS, views, whole signoff run: PASS
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - 81,540 cells, 10,622 um\ :sup:`2`, 64%
+   * - array-place-2
+     - 2830b63 (tree before 31d1900)
+     - top
+     - detailed placement, routed tile's views
+     - −324.8
+     - −18,381.7
+     - n/a
+     - n/a
+     - n/a
+     - 72%
+   * - array-place-3
+     - 31d1900
+     - top
+     - detailed placement
+     - −48.7
+     - −1,036.9
+     - n/a
+     - n/a
+     - n/a
+     - 43,624 core cells, 72%
+   * - array-cts-6
+     - 843c977
+     - top
+     - scan chains, clock tree, repair (placement estimates)
+     - −58.0
+     - −180.1
+     - +16.4 at FF
+     - n/a
+     - n/a
+     - 11,084 hold buffers
+   * - array-groute-4
+     - 843c977
+     - top
+     - global route, no repair
+     - −185.3
+     - −69,041.1
+     - −33.3 at FF
+     - 0
+     - n/a
+     - as array-cts-6
+
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
-(array-place-1), "Tile back end" (tile-route-1, tile-route-2).
+(array-place-1), "Tile back end" (tile-route-1 to tile-route-3 and the ECO
+runs), "Array back end" (array-place-2 and -3, array-scan-1, array-cts-1 to
+-6, array-groute-1 to -4).

@@ -1,0 +1,122 @@
+Array back end
+==============
+
+Runs array-place-2 and -3, array-scan-1, array-cts-1 to -6 and
+array-groute-1 to -3 take the top from synthesis to global routing against
+the routed tile's views. They decided the adder tree's first stage, the
+clock structure and the routing layer settings.
+
+Placement
+---------
+
+array-place-2 missed setup by 324.8 ps at placement (ideal clocks), on the
+adder tree::
+
+    Startpoint: g_tile[1].u_tile (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_tree/quad_reg[31]$_DFF_P_
+     1    3.1   23.5  128.7  128.7 ^ g_tile[1].u_tile/pf_data[2] (nbe_tile)
+     ...
+     1    0.6   12.3   41.0 1215.0 v u_tree/_05737_/XNOR2x2 ...
+                            -324.8   slack (VIOLATED)
+
+The path crossed the spine from the far west tile (about 150 ps of wire) and
+then two carry-propagate adders. The first tree stage now registers a sum
+and a carry word for each group of four tiles (two rows of full adders) and
+the second stage adds all words of an axis at once; the latency is
+unchanged. array-place-3 then missed by 48.7 ps on the broadcast select,
+which placement had buffered to 520 multiplexers in four levels, before any
+timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - array-place-2
+     - array-place-3
+   * - worst setup slack, SS, ideal clocks
+     - −324.8 ps (adder tree)
+     - −48.7 ps (broadcast select)
+   * - synthesized top cells
+     - 27,351
+     - 26,052
+   * - utilization
+     - 72%
+     - 72%
+
+Scan
+----
+
+array-scan-1 joined eight chains of 10,561 to 10,568 flops, each through
+619 or 620 spine flops and one chain of each of six tiles, removed the 48
+tie cells of the tiles' scan inputs, and rebuilt ``scan_en`` as a tree of
+105 buffers for 5,009 loads.
+
+Clock tree
+----------
+
+We tried the tree builder alone first, with the tiles as macro sinks
+(array-cts-1). It balanced the spine's flops to the tiles' flops (695.5 and
+715.4 ps at SS) but left ``cfg_clk`` at 258.7 ps, and hold repair stopped
+at its buffer limit (RSZ-0060) after 14,017 buffers. A hand-built comb from
+the spine centre (array-cts-2) reached the tile clock pins at 330 to 396 ps,
+and the tree builder's own tree for the twelve pins (array-cts-3) at 429 to
+530 ps, too late for the 595 ps limit at the tile flops.
+
+From array-cts-4 on, the trunk has repeaters about 110 um apart, one line
+each way along the spine with a repeater at every column but the nearest, a
+tap per column, and delay buffers ahead of the near taps. The spine's root
+and ``cfg_clk`` are delayed until their flops meet the tiles' flops. Figures
+at SS from placement parasitics::
+
+    tap balance round 0: tile clock pins from 230.9 to 329.5 ps, 3 taps early
+    tap balance round 5: tile clock pins from 319.6 to 328.2 ps, 0 taps early
+    after balance: mean clock arrival at the tiles' flops 568.2 ps, at the
+      spine's clk flops 560.8 ps, at its cfg_clk flops 552.6 ps (slow)
+
+In array-cts-6 the scan shift simulation of the stitched top found a chain
+stuck at two registers: the tree builder had cloned the clock gate of
+``u_regs`` and left the clone's clock pin unconnected, which would also have
+stopped two bits of the table write data. The stage now gives each cloned
+gate the clock of its original and stops on any cell without a clock. On
+the rebuilt database the scan simulation passes all eight chains::
+
+    chain 0: 10561 flops, inverted, 264 bits checked, 0 wrong
+    chain 7: 10568 flops,     true, 257 bits checked, 0 wrong
+    BENCH PASS
+
+Global routing
+--------------
+
+With the flow's adjustment of 0.25 on every layer, global routing
+overflowed by 1,455 edges (M6 801, M4 460, M2 170), all in the spine over
+the SRAM row, which blocks M1 to M4 where the broadcast and the west tiles'
+forces pass. With 0.05 on M6 and M7 and 0.15 on M4 and M5 the overflow
+fell to 23 after five iterations and to none in array-groute-2.
+
+array-cts-6 repaired at the clock tree stage with placement estimates to
+setup −58.0 ps at SS and hold +16.4 ps at FF, with 11,084 hold buffers,
+most of them on scan links between flops of different gated trees.
+
+array-groute-2 then read setup −236.1 ps at SS and hold −51.9 ps at FF.
+The routed estimates made the spine's clock tree about 240 ps slower than
+the placement estimates had (804.5 ps at a launch register against 560.8 ps
+mean), while the tile clock pins stayed near 315 ps, so the broadcast lost
+the time. Not mended in this pass.
+
+Repair with routed estimates did not finish on the array: repair_design
+over all 60,000 nets had not ended its first pass after 18 minutes
+(array-groute-2), and hold repair under the incremental global router had
+not finished 2,332 endpoints after 20 minutes (array-groute-3, where two
+setup passes had brought setup from −285.3 to −147.5 ps, mostly by
+threshold swaps). array-groute-4 routes globally without repair::
+
+    global route slow: setup wns -185.3 tns -69041.1, hold wns -10.7 tns -401.0 ps
+    global route fast: setup wns 162.6 tns 0.0, hold wns -33.3 tns -4863.5 ps
+
+The next pass should root the spine's register tree at each column's line
+repeater, as the tiles' taps are, so that the spine's flops and the tiles'
+flops share most of the trunk and the spine's own tree stays short, then
+repair before global routing with routed-layer estimates.
+
+.. image:: array_place_3.png
+   :width: 500

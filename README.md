@@ -8,38 +8,43 @@ store to all tiles, each tile evaluates one pair against its stationary atom
 pairs, NBFIX, exclusions), and an adder tree reduces the streamed atom's
 force. Forces are bit-exact to the model in `model/`.
 
-![array after placement, run array-place-1](runs/array_place.png)
+![array after detailed placement, run array-place-3](runs/array_place_3.png)
 
-The design is **not signed off**. The tile is routed to GDS, and its whole
-`signoff` run ends SIGNOFF OPEN: 25 checks pass and the one open item, the
-slew of its scan-enable tree, is listed in `signoff/pending`. The top is
-placed, not yet routed.
+The design is **not signed off**. The tile is routed to GDS and its whole
+`signoff` run ends SIGNOFF PASS (26 checks pass, the rest not applicable).
+The top is taken through scan, clock tree and global routing; its detailed
+routing had not finished when this pass ended, and its whole `signoff` run
+has not been made. The RTL is frozen at commit 31d1900 (see `doc/spec.rst`,
+section "RTL freeze").
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst`: the tile's from run
-tile-route-2 (commit 77baee2), the top's from array-place-1 (commit b01a04d),
-the bench figures from the workload run at commit 6d0231b.
+Figures come from the runs in `runs/runs.rst`: the tile's from its `signoff`
+run on tile-eco-5, the top's from array-cts-6 and array-groute-4, the bench
+figures from the workload run at commit 31d1900. They were made at commit
+843c977 and the commits before it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +9.5 ps at SS, hold +3.8 ps at FF, routed, extracted | tile-route-2 |
-| clock, top | as above | setup −2.1 ps at placement, ideal clocks | array-place-1 |
+| clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-5 |
+| clock, top | as above | setup −185.3 ps at SS and hold −33.3 ps at FF from global-route estimates; not repaired | array-groute-4 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline) | bench workload |
-| tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.6 ps at SS, 147.5 ps at FF | tile-route-2 |
-| tile skew | 60 ps budget of the 100 ps | 58.3 ps at SS | tile-route-2 |
-| tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 78,657 placed after the clock tree and repair | tile-synth-2, tile-route-2 |
-| top cells | about 15,000 (locked bar 45,000 synthesized) | 27,351 synthesized | tile-synth-2 |
-| total cells | about 400,000 | about 978,000 placed (12 x 78,657 + 33,852) | tile-route-2, array-place-1 |
-| outline | about 1.5:1 | 694.7 x 457.1 um, 1.52:1 | array-place-1 |
-| tile utilization | 58% | 58.0% placed, 63% after the clock tree and hold repair | tile-place-2, tile-route-2 |
-| channels | at most 12 um | 10.368 um between tiles, 12.096 um beside SRAMs | array-place-1 |
-| SLVT share | at most 28% of cells | 0.3% in the routed tile | tile-route-2 |
-| layers | tile M1 to M5, top M1 to M7 | tile: nothing above M5; top not routed | tile-route-2 |
-| pin sides | ID and load west, forces east, AXI south | as specified, floorplan check passes | array-place-1 |
-| static IR drop | 1% tile, 2% top | tile within 1% (signoff ir passes); top not measured | tile-route-2 |
-| power | no limit | tile 17.6 mW at TT, activity of the tile bench's pairs run | tile-route-2 |
+| tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile-eco-5 |
+| tile skew | 60 ps budget of the 100 ps | 59.3 ps at SS | tile-eco-5 |
+| insertion delay to any tile flop | at most 595 ps | not measured flat; about 570 ps at SS estimated at the clock tree stage (tile clock pins at 320 to 329 ps plus the tile's 257.2 ps) | array-cts-6, tile-eco-5 |
+| skew over all tile flops | at most 100 ps | not measured flat; tile clock pins within 9 ps at the clock tree stage, 59.3 ps inside the tile | array-cts-6, tile-eco-5 |
+| tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 81,540 placed after the clock tree and repair | tile-synth-2, tile-eco-5 |
+| top cells | about 15,000 (locked bar 45,000 synthesized) | 26,052 synthesized | array-place-3 |
+| total cells | about 400,000 | about 1,034,000: 12 x 81,540 in the tiles and 55,871 that the top's legalizer placed after the clock tree | tile-eco-5, array-cts-6 |
+| outline | about 1.5:1 | 694.656 x 457.056 um, 1.52:1 | array-place-3 |
+| tile utilization | 58% | 58.0% placed, 64% after the clock tree and hold repair | tile-route-3 |
+| channels | at most 12 um | 10.368 um between tiles, 12.096 um beside SRAMs | array-place-3 |
+| SLVT share | at most 28% of cells | 0.4% in the routed tile; top not counted on a routed database | tile-eco-5 |
+| layers | tile M1 to M5, top M1 to M7 | tile: nothing above M5; top not routed to the end | tile-eco-5 |
+| pin sides | ID and load west, forces east, AXI south | as specified, floorplan check passes | array-place-3 |
+| static IR drop | 1% tile, 2% top | tile 0.19% (signoff ir); top not measured | tile-eco-5 |
+| power | no limit | tile 18.0 mW at TT, activity of the tile bench's pairs run | tile-eco-5 |
 
 ## Status
 
@@ -48,25 +53,38 @@ Closed:
   review table (`doc/design_review.rst`) and test plan
   (`doc/verification.rst`);
 - the bit-exact model and its 25 tests against floating point;
-- full RTL at full size, passing both testbenches (top: 12 runs, tile: 3
-  runs), coverage and mutants at both levels under `signoff`;
-- tile: scan chains, clock tree, routing, GDS and views; in its whole
-  `signoff` run lock, placement, size, structure, design, equivalence, grid,
-  crossings, LVS, coverage, parasitics, slack, corners, power, routing,
-  gate simulation, bench, IR drop, exceptions, clocks, constraints, RTL, DRC
-  and mutants pass;
+- full RTL at full size, frozen, passing both testbenches (top: 12 runs,
+  tile: 3 runs), coverage (lines 100% at both levels, branches 96.2% tile
+  and 98.1% top) and mutants at both levels under `signoff`; coverage runs
+  in CI;
+- tile: scan chains, clock tree, routing, ECO, GDS and views, whole `signoff` run SIGNOFF PASS;
+- top: scan stitching (8 chains through the tiles), the clock trunk, trees
+  and latency balance, global routing without overflow;
 - own checks, each seen to fail on its bad input: floorplan check, scan
-  shift simulation through every tile chain, tile insertion delay, skew,
-  SLVT share and layers, and a four-state Icarus reset check at both levels;
-- CI (`make ci`, 31 minutes from a fresh copy).
+  shift simulation through every chain at both levels, tile insertion
+  delay, skew, SLVT share and layers, the top's SLVT share and layers, flat
+  timing across the levels, and a four-state Icarus reset check at both
+  levels;
+- CI (`make ci`).
 
-Open:
-- tile: slew at 168 scan-enable pins (worst 0.419 ns against 0.32 ns at
-  SS), in `signoff/pending`; the scan stage now builds smaller leaves, not
-  yet run;
-- top: the broadcast select misses by 2.1 ps at placement; scan chains,
-  clock tree, routing, GDS and its `signoff` run are not done, nor flat
-  timing across the levels and the top's IR drop;
+Open (each in `signoff/pending` where it has a key):
+- top: detailed routing, final stage, GDS and the whole `signoff` run in
+  both modes are not done in this pass (`array_signoff`); the top's setup
+  misses by 185.3 ps at SS and its hold by 33.3 ps at FF at global routing,
+  unrepaired (`array_timing`). The spine's clock tree is about 240 ps later
+  with routed estimates than the clock tree stage estimated, so the
+  broadcast into the tiles loses that time. The next pass roots the spine's
+  tree at each column's line repeater and repairs before global routing;
+- flat timing (stall and broadcast at the farthest tile, insertion delay to
+  every tile flop, skew over all tile flops) has not run on a routed top
+  (`flat_timing`); the clock tree stage estimated the tiles' flops at about
+  570 ps at SS against the 595 ps limit, with 9 ps between the latest and
+  earliest tile clock pin;
+- the array scan simulation passes all eight chains on the clock tree
+  stage's database (array-cts-6) but has not run on a routed top
+  (`array_scan_sim`);
+- the tile's skew is 59.3 ps against its 60 ps budget, and its 10,376 hold
+  buffers (13% of its cells) sit mostly on scan links;
 - a reset of one edge with `test_mode` high trips the top's check on the
   tiles' valid bits (see `doc/verification.rst`);
 - the design is 2.4 times the planned cell count (see `doc/spec.rst`,
@@ -75,17 +93,23 @@ Open:
 ## Use
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator, KLayout and Python 3.
+in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and OpenSTA (`sta`), Yosys
+with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
-    make ci          # the test command: model tests, signoff design, bench and mutant
-                     # checks at both levels, early checks, the tile through global
+    make ci          # the test command: model tests, signoff design, bench, coverage and
+                     # mutant checks at both levels, early checks, the tile through global
                      # placement, floorplan checks, the four-state reset check
     make tile        # tile through detailed placement, with its picture
     make array       # top through detailed placement, with its picture
-    make tile-final  # tile to GDS and views; make tile-checks runs its own checks
-    make signoff     # every level and the own checks; fails while the top is unrouted
+    make tile-final  # tile to GDS and views (with the ECO stage)
+    make array-final # top to GDS
+    make own-checks  # every own check and its bad-input case
+    make signoff     # both levels to GDS, signoff at each level, then the own checks
     python3 -m unittest discover -s model    # model tests
     python3 model/gen_cases.py               # regenerate tests/cases/
 
-`.ci/run` installs what CI needs and calls `make ci`.
+`make signoff` has not been run whole from a clean checkout: the stages
+were run one by one in this pass, and the tile's back end took about 85
+minutes on 8 threads, the top's through global routing about 60. Flat timing
+needs about 12 GB for each corner. `.ci/run` installs what CI needs and
+calls `make ci`.
