@@ -302,13 +302,13 @@ inverting output, so a chain of odd length inverts.
 buffer tree that the scan stage builds, because the placer's buffering left
 it a chain too slow for shift mode.
 
-The array has eight chains. Each starts at its ``scan_in`` pin on the south
-edge, runs through one eighth of the spine's scan flops (split by x and
-taken in bands of ten rows), then through one tile chain of each of the six
-tiles in its half of the array, and ends at its ``scan_out`` pin. Chain
-4h + t takes tile chain t of every tile in half h (west h = 0, east h = 1).
-The tiles' scan inputs, tied low in the RTL, are joined at this stage. The
-reset synchronizers' flops are not scanned.
+The array has eight chains (run array-scan-1). Each starts at its ``scan_in``
+pin on the south edge, runs through one eighth of the spine's scan flops
+(split by x and taken in bands of ten rows), then through one tile chain of
+each of the six tiles in its half of the array, and ends at its ``scan_out``
+pin. Chain 4h + t takes tile chain t of every tile in half h (west h = 0, east
+h = 1). The tiles' scan inputs, tied low in the RTL, are joined at this stage.
+The reset synchronizers' flops are not scanned.
 
 .. list-table::
    :header-rows: 1

@@ -113,10 +113,65 @@ threshold swaps). array-groute-4 routes globally without repair::
     global route slow: setup wns -185.3 tns -69041.1, hold wns -10.7 tns -401.0 ps
     global route fast: setup wns 162.6 tns 0.0, hold wns -33.3 tns -4863.5 ps
 
+Detailed routing and checks
+---------------------------
+
+array-route-1 routed array-groute-4 on M1 to M7 with 10 threads in 37
+minutes, from 15,994 markers after the first pass to none after the ninth,
+with 1,494,269 um of wire. The final stage filled, extracted and wrote the
+GDS with the tile's layout merged (the SRAMs have no layout in the kit and
+stay black boxes). The stage's own timing read, unrepaired::
+
+    final slow: setup wns -262.7 tns -116182.1, hold wns -53.1 tns -9492.5 ps
+    final fast: setup wns 31.1 tns 0.0, hold wns -44.1 tns -1903.7 ps
+
+On the routed top the array scan simulation passed all eight chains, and the
+array's layout check counted 0.4% SLVT (4,232 of 1,034,130 cells) and no
+shape above M7; its damaged case failed both items. Flat timing at SS, with
+each tile as its routed netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - flat, SS
+   * - insertion delay to any tile flop
+     - 595 ps
+     - 576.5 ps (tile 0)
+   * - skew over all tile flops
+     - 100 ps
+     - 139.0 ps (437.6 ps at tile 6 to 576.5 ps at tile 0)
+   * - stall setup, worst tile
+     - 0
+     - −16.5 ps (tile 10)
+   * - broadcast setup, column 0 / column 5
+     - 0
+     - −193.1 / −292.2 ps
+   * - hold over the whole design
+     - 0
+     - −53.1 ps (``u_bcast/launch_data[260]``)
+
+The west columns' clock pins arrive about 70 ps after the east columns'
+once routed: the taps were balanced on estimates at M6, and the west trunk
+runs over the SRAM row.
+
+The top's whole ``signoff`` run (signoff_array_2) found the crossings
+between ``clk`` and ``cfg_clk`` unlisted, since the two clocks were not
+declared related, and the resets without entries. With
+``related_clocks`` and three ``[[crossing]]`` entries a crossings-only run
+passes. Its equivalence check fails on the 48 tile scan inputs, which the
+RTL ties low and the scan stage joins to the chains; ``[[inserted]]`` names
+ports only, so the next RTL change joins the tiles' chains in the RTL and
+leaves only the spine's segment to the scan stage.
+
 The next pass should root the spine's register tree at each column's line
 repeater, as the tiles' taps are, so that the spine's flops and the tiles'
-flops share most of the trunk and the spine's own tree stays short, then
-repair before global routing with routed-layer estimates.
+flops share most of the trunk and the spine's own tree stays short, balance
+the taps on routed estimates, and repair before global routing.
+
+.. image:: array_final.png
+   :width: 500
 
 .. image:: array_place_3.png
    :width: 500

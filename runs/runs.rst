@@ -152,8 +152,19 @@ include taps and endcaps where the stage has them.
      - n/a
      - as array-cts-6
 
+   * - array-route-1
+     - 5d42727
+     - top
+     - detailed route, final stage, GDS; own checks
+     - −262.7
+     - −116,182.1
+     - −53.1 at SS, −44.1 at FF
+     - 0
+     - 0
+     - 55,830 cells in the top, 1,494,269 um of wire
+
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
 (array-place-1), "Tile back end" (tile-route-1 to tile-route-3 and the ECO
 runs), "Array back end" (array-place-2 and -3, array-scan-1, array-cts-1 to
--6, array-groute-1 to -4).
+-6, array-groute-1 to -4, array-route-1).

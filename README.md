@@ -12,36 +12,39 @@ force. Forces are bit-exact to the model in `model/`.
 
 The design is **not signed off**. The tile is routed to GDS and its whole
 `signoff` run ends SIGNOFF PASS (26 checks pass, the rest not applicable).
-The top is taken through scan, clock tree and global routing; its detailed
-routing had not finished when this pass ended, and its whole `signoff` run
-has not been made. The RTL is frozen at commit 31d1900 (see `doc/spec.rst`,
-section "RTL freeze").
+The top is routed to GDS (run array-route-1) with its timing unrepaired: it
+misses setup by 262.7 ps at SS and hold by 53.1 ps, because the spine's
+clock tree arrives late against the tiles' once routed. Its whole `signoff`
+run had not finished when this pass ended. The RTL is frozen at commit
+31d1900 (see `doc/spec.rst`, section "RTL freeze").
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`: the tile's from its `signoff`
-run on tile-eco-5, the top's from array-cts-6 and array-groute-4, the bench
+run on tile-eco-5, the top's from array-cts-6 to array-route-1 and its own
+checks on the routed top, the bench
 figures from the workload run at commit 31d1900. They were made at commit
 843c977 and the commits before it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-5 |
-| clock, top | as above | setup −185.3 ps at SS and hold −33.3 ps at FF from global-route estimates; not repaired | array-groute-4 |
+| clock, top | as above | setup −262.7 ps at SS, hold −53.1 ps at SS and −44.1 ps at FF, routed and extracted, not repaired (the flow's own timing) | array-route-1 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline) | bench workload |
 | tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile-eco-5 |
 | tile skew | 60 ps budget of the 100 ps | 59.3 ps at SS | tile-eco-5 |
-| insertion delay to any tile flop | at most 595 ps | not measured flat; about 570 ps at SS estimated at the clock tree stage (tile clock pins at 320 to 329 ps plus the tile's 257.2 ps) | array-cts-6, tile-eco-5 |
-| skew over all tile flops | at most 100 ps | not measured flat; tile clock pins within 9 ps at the clock tree stage, 59.3 ps inside the tile | array-cts-6, tile-eco-5 |
+| insertion delay to any tile flop | at most 595 ps | 576.5 ps at SS, flat | flat timing on array-route-1 |
+| skew over all tile flops | at most 100 ps | 139.0 ps at SS, flat (missed) | flat timing on array-route-1 |
+| stall to every tile clock-gate enable | within one cycle | setup −16.5 ps at SS (tile 10), hold +243.6 ps, flat | flat timing on array-route-1 |
 | tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 81,540 placed after the clock tree and repair | tile-synth-2, tile-eco-5 |
 | top cells | about 15,000 (locked bar 45,000 synthesized) | 26,052 synthesized | array-place-3 |
-| total cells | about 400,000 | about 1,034,000: 12 x 81,540 in the tiles and 55,871 that the top's legalizer placed after the clock tree | tile-eco-5, array-cts-6 |
+| total cells | about 400,000 | 1,034,130 without fill and taps: 12 x 81,525 in the tiles and 55,830 in the top | array layout check on array-route-1 |
 | outline | about 1.5:1 | 694.656 x 457.056 um, 1.52:1 | array-place-3 |
 | tile utilization | 58% | 58.0% placed, 64% after the clock tree and hold repair | tile-route-3 |
 | channels | at most 12 um | 10.368 um between tiles, 12.096 um beside SRAMs | array-place-3 |
-| SLVT share | at most 28% of cells | 0.4% in the routed tile; top not counted on a routed database | tile-eco-5 |
-| layers | tile M1 to M5, top M1 to M7 | tile: nothing above M5; top not routed to the end | tile-eco-5 |
+| SLVT share | at most 28% of cells | 0.4% over the array (4,232 of 1,034,130 cells), 0.4% in the tile | array-route-1, tile-eco-5 |
+| layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile, nothing above M7 in the top | tile-eco-5, array-route-1 |
 | pin sides | ID and load west, forces east, AXI south | as specified, floorplan check passes | array-place-3 |
 | static IR drop | 1% tile, 2% top | tile 0.19% (signoff ir); top not measured | tile-eco-5 |
 | power | no limit | tile 18.0 mW at TT, activity of the tile bench's pairs run | tile-eco-5 |
@@ -59,36 +62,41 @@ Closed:
   in CI;
 - tile: scan chains, clock tree, routing, ECO, GDS and views, whole `signoff` run SIGNOFF PASS;
 - top: scan stitching (8 chains through the tiles), the clock trunk, trees
-  and latency balance, global routing without overflow;
+  and latency balance, global and detailed routing without overflow or
+  router markers, GDS with the tiles merged;
 - own checks, each seen to fail on its bad input: floorplan check, scan
-  shift simulation through every chain at both levels, tile insertion
-  delay, skew, SLVT share and layers, the top's SLVT share and layers, flat
-  timing across the levels, and a four-state Icarus reset check at both
-  levels;
+  shift simulation through every chain at both levels (passing on the
+  routed top too), tile insertion delay, skew, SLVT share and layers, the
+  top's SLVT share and layers, flat timing across the levels (its damaged
+  case was run on development inputs), and a four-state Icarus reset check
+  at both levels;
 - CI (`make ci`).
 
-Open (each in `signoff/pending` where it has a key):
-- top: detailed routing, final stage, GDS and the whole `signoff` run in
-  both modes are not done in this pass (`array_signoff`); the top's setup
-  misses by 185.3 ps at SS and its hold by 33.3 ps at FF at global routing,
-  unrepaired (`array_timing`). The spine's clock tree is about 240 ps later
-  with routed estimates than the clock tree stage estimated, so the
-  broadcast into the tiles loses that time. The next pass roots the spine's
-  tree at each column's line repeater and repairs before global routing;
-- flat timing (stall and broadcast at the farthest tile, insertion delay to
-  every tile flop, skew over all tile flops) has not run on a routed top
-  (`flat_timing`); the clock tree stage estimated the tiles' flops at about
-  570 ps at SS against the 595 ps limit, with 9 ps between the latest and
-  earliest tile clock pin;
-- the array scan simulation passes all eight chains on the clock tree
-  stage's database (array-cts-6) but has not run on a routed top
-  (`array_scan_sim`);
+Open (each in `signoff/pending`):
+- top timing: setup −262.7 ps at SS and hold −53.1 ps, unrepaired
+  (`nbe_array:slack:*`). The spine's clock tree is about 240 ps later with
+  routed estimates than the clock tree stage estimated, and the west tile
+  columns' clock pins about 70 ps later than the east ones, so the
+  broadcast into the tiles loses the time. The next pass roots the spine's
+  tree at each column's line repeater, balances on routed estimates and
+  repairs before global routing;
+- flat timing at SS: skew over all tile flops 139.0 ps against 100 ps, the
+  stall's setup −16.5 ps, the broadcast's −292.2 ps (`flat_timing`);
+  insertion delay 576.5 ps passes; the fast corner had not finished;
+- the top's equivalence check: the tiles' scan inputs differ from the
+  synthesized netlist, because the RTL ties them low and the scan stage
+  joins them (`nbe_array:equiv:macros`); the tiles' chain links are to move
+  into the RTL;
+- the top's whole `signoff` run had finished lock, size, structure, design,
+  placement and grid (pass) and crossings and equiv (fail) when this pass
+  ended (`array_signoff`); crossings passes alone with the entries added
+  since;
 - the tile's skew is 59.3 ps against its 60 ps budget, and its 10,376 hold
   buffers (13% of its cells) sit mostly on scan links;
 - a reset of one edge with `test_mode` high trips the top's check on the
   tiles' valid bits (see `doc/verification.rst`);
-- the design is 2.4 times the planned cell count (see `doc/spec.rst`,
-  section "Sizing record").
+- the design is about 2.6 times the planned cell count (see
+  `doc/spec.rst`, section "Sizing record").
 
 ## Use
 
@@ -109,7 +117,8 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
     python3 model/gen_cases.py               # regenerate tests/cases/
 
 `make signoff` has not been run whole from a clean checkout: the stages
-were run one by one in this pass, and the tile's back end took about 85
-minutes on 8 threads, the top's through global routing about 60. Flat timing
+were run one by one in this pass. The tile's back end took about 100
+minutes on 8 threads with its ECO, the top's placement, scan, clock tree and
+global routing about 60, and its detailed routing 37 on 10 threads. Flat timing
 needs about 12 GB for each corner. `.ci/run` installs what CI needs and
 calls `make ci`.
