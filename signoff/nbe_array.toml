@@ -43,9 +43,9 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis and the chains are stitched after placement, through the tiles' scan inputs, which the RTL ties low"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched after placement"
 
 [[macro]]
 name = "nbe_tile"
