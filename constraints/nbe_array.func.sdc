@@ -28,8 +28,8 @@ set id_inputs [get_ports {id_valid id_data[*]}]
 set load_inputs [get_ports {ld_valid ld_data[*]}]
 set axil_inputs [get_ports -filter "direction == input" axil_*]
 set axil_outputs [get_ports -filter "direction == output" axil_*]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat [get_ports {clk cfg_clk rst_n cfg_rst_n}] $id_inputs $load_inputs [get_ports fo_ready] $axil_inputs]
-set_load 4 [get_ports {id_ready ld_ready fo_valid fo_data[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat [get_ports {clk cfg_clk rst_n cfg_rst_n scan_in[*]}] $id_inputs $load_inputs [get_ports fo_ready] $axil_inputs]
+set_load 4 [get_ports {id_ready ld_ready fo_valid fo_data[*] scan_out[*]}]
 set_load 4 $axil_outputs
 # The tiles' timing views were written with a BUFx4 driving each input, and their setup times do not follow the input slew, so the top keeps the slew at every pin well below the library's limit.
 set_max_transition 150 [current_design]
@@ -55,6 +55,13 @@ set_input_delay {*}$core -max 375 [get_ports fo_ready]
 set_input_delay {*}$core -min 0 [get_ports fo_ready]
 set_output_delay {*}$core -max 375 [get_ports {fo_valid fo_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {fo_valid fo_data[*]}]
+
+# SCAN CHAINS
+# The chains carry no data while scan_en is held low, but their ports keep a budget like the spine's other ports.
+set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # AXI4-LITE ON CFG_CLK
 set_input_delay {*}$config -max 1035 $axil_inputs

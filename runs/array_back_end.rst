@@ -152,11 +152,23 @@ each tile as its routed netlist and SPEF:
      - 0
      - −53.1 ps (``u_bcast/launch_data[260]``)
 
+At FF the insertion delay was 389.5 ps, the skew 108.8 ps and the worst
+hold −43.4 ps, on a scan link; stall and broadcast met setup and hold.
+
 The west columns' clock pins arrive about 70 ps after the east columns'
 once routed: the taps were balanced on estimates at M6, and the west trunk
 runs over the SRAM row.
 
-The top's whole ``signoff`` run (signoff_array_2) found the crossings
+The top's whole ``signoff`` run (signoff_array_2) passed lock, size,
+structure, design, placement, grid, parasitics, corners, bench, power,
+coverage, macros and exceptions, and failed slack (setup −262.7 ps at SS,
+hold −53.1 ps), electrical (3,590 pins over the 150 ps slew cap, up to
+0.98 ns at the far tiles' broadcast inputs), clocks (port registers up to
+118 ps from the mean, 134.7 ps clock-pin slew at TT), lvs (one M2 wire
+missing from the GDS), sdc and constrained (scan ports without driver,
+load and delays in the functional SDC, set since), rtl, equiv and
+crossings. drc, ir, gatesim and mutants had no result when this pass
+ended. It found the crossings
 between ``clk`` and ``cfg_clk`` unlisted, since the two clocks were not
 declared related, and the resets without entries. With
 ``related_clocks`` and three ``[[crossing]]`` entries a crossings-only run

@@ -16,6 +16,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# The chains are idle in the functional mode; their ports keep a budget like the spine's other ports.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -15,7 +15,8 @@ The design is **not signed off**. The tile is routed to GDS and its whole
 The top is routed to GDS (run array-route-1) with its timing unrepaired: it
 misses setup by 262.7 ps at SS and hold by 53.1 ps, because the spine's
 clock tree arrives late against the tiles' once routed. Its whole `signoff`
-run had not finished when this pass ended. The RTL is frozen at commit
+run had passed 13 checks and failed 10 when this pass ended, with drc, ir,
+gatesim, mutants and the rest still running (see Status). The RTL is frozen at commit
 31d1900 (see `doc/spec.rst`, section "RTL freeze").
 
 ## Targets and results
@@ -29,14 +30,14 @@ figures from the workload run at commit 31d1900. They were made at commit
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-5 |
-| clock, top | as above | setup −262.7 ps at SS, hold −53.1 ps at SS and −44.1 ps at FF, routed and extracted, not repaired (the flow's own timing) | array-route-1 |
+| clock, top | as above | setup −262.7 ps at SS, hold −53.1 ps at SS and −43.4 ps at FF, routed, extracted by `signoff`, not repaired | array-route-1, signoff_array_2 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline) | bench workload |
 | tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile-eco-5 |
 | tile skew | 60 ps budget of the 100 ps | 59.3 ps at SS | tile-eco-5 |
-| insertion delay to any tile flop | at most 595 ps | 576.5 ps at SS, flat | flat timing on array-route-1 |
-| skew over all tile flops | at most 100 ps | 139.0 ps at SS, flat (missed) | flat timing on array-route-1 |
-| stall to every tile clock-gate enable | within one cycle | setup −16.5 ps at SS (tile 10), hold +243.6 ps, flat | flat timing on array-route-1 |
+| insertion delay to any tile flop | at most 595 ps | 576.5 ps at SS, 389.5 ps at FF, flat | flat timing on array-route-1 |
+| skew over all tile flops | at most 100 ps | 139.0 ps at SS, 108.8 ps at FF, flat (missed) | flat timing on array-route-1 |
+| stall to every tile clock-gate enable | within one cycle | setup −16.5 ps at SS (tile 10), +333.2 ps at FF; hold +127.0 ps at FF, flat | flat timing on array-route-1 |
 | tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 81,540 placed after the clock tree and repair | tile-synth-2, tile-eco-5 |
 | top cells | about 15,000 (locked bar 45,000 synthesized) | 26,052 synthesized | array-place-3 |
 | total cells | about 400,000 | 1,034,130 without fill and taps: 12 x 81,525 in the tiles and 55,830 in the top | array layout check on array-route-1 |
@@ -73,24 +74,35 @@ Closed:
 - CI (`make ci`).
 
 Open (each in `signoff/pending`):
-- top timing: setup −262.7 ps at SS and hold −53.1 ps, unrepaired
-  (`nbe_array:slack:*`). The spine's clock tree is about 240 ps later with
-  routed estimates than the clock tree stage estimated, and the west tile
-  columns' clock pins about 70 ps later than the east ones, so the
-  broadcast into the tiles loses the time. The next pass roots the spine's
-  tree at each column's line repeater, balances on routed estimates and
-  repairs before global routing;
-- flat timing at SS: skew over all tile flops 139.0 ps against 100 ps, the
-  stall's setup −16.5 ps, the broadcast's −292.2 ps (`flat_timing`);
-  insertion delay 576.5 ps passes; the fast corner had not finished;
-- the top's equivalence check: the tiles' scan inputs differ from the
-  synthesized netlist, because the RTL ties them low and the scan stage
-  joins them (`nbe_array:equiv:macros`); the tiles' chain links are to move
-  into the RTL;
-- the top's whole `signoff` run had finished lock, size, structure, design,
-  placement and grid (pass) and crossings and equiv (fail) when this pass
-  ended (`array_signoff`); crossings passes alone with the entries added
-  since;
+- top timing and electrical rules, unrepaired after the clock tree stage:
+  setup −262.7 ps at SS, hold −53.1 ps at SS and −43.4 ps at FF, 3,590 pins
+  over the 150 ps slew cap (up to 0.98 ns at far tile inputs), port
+  registers up to 118 ps from the mean clock arrival and clock-pin slew of
+  134.7 ps at TT at eight registers (`nbe_array:slack:*`,
+  `nbe_array:electrical:slew/*`, `nbe_array:clocks:*`). The spine's clock
+  tree is about 240 ps later with routed estimates than the clock tree
+  stage estimated, and the west tile columns' clock pins about 70 ps later
+  than the east ones. The next pass roots the spine's tree at each column's
+  line repeater, balances on routed estimates and repairs before and after
+  global routing;
+- flat timing: skew over all tile flops 139.0 ps at SS and 108.8 ps at FF
+  against 100 ps, stall setup −16.5 ps and broadcast setup −292.2 ps at SS
+  (`flat_timing`); the insertion delay passes (576.5 ps at SS);
+- the top's equivalence and RTL checks: the tiles' scan inputs differ,
+  because the RTL ties them low and the scan stage joins them, and 86
+  registers of the adder tree's output were left undecided
+  (`nbe_array:equiv:macros`, `nbe_array:rtl:*`); the tiles' chain links are
+  to move into the RTL;
+- one M2 wire of the top's database is missing from its GDS
+  (`nbe_array:lvs:gds/wires`);
+- the SDC items that the top's run failed (scan port drivers, loads and
+  delays) and its crossings are mended in the configuration but not rerun
+  (`nbe_array:sdc:*`, `nbe_array:constrained:*`, `nbe_array:crossings:*`);
+- the top's whole `signoff` run (signoff_array_2) had not finished drc, ir,
+  gatesim, mutants, routing, levels and the record when this pass ended
+  (`array_signoff`); it had passed lock, size, structure, design,
+  placement, grid, parasitics, corners, bench, power, coverage, macros and
+  exceptions;
 - the tile's skew is 59.3 ps against its 60 ps budget, and its 10,376 hold
   buffers (13% of its cells) sit mostly on scan links;
 - a reset of one edge with `test_mode` high trips the top's check on the
