@@ -22,10 +22,11 @@ gatesim, mutants and the rest still running (see Status). The RTL is frozen at c
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`: the tile's from its `signoff`
-run on tile-eco-5, the top's from array-cts-6 to array-route-1 and its own
-checks on the routed top, the bench
-figures from the workload run at commit 31d1900. They were made at commit
-843c977 and the commits before it.
+run on tile-eco-5, the top's from array-cts-6 to array-route-1, its
+`signoff` run signoff_array_2 and its own checks on the routed top, the
+bench figures from the workload run at commit 31d1900. They were made at
+commits 2830b63 to fe872a2; the top's configuration and functional SDC
+changed after its `signoff` run (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -71,7 +72,7 @@ Closed:
   top's SLVT share and layers, flat timing across the levels (its damaged
   case was run on development inputs), and a four-state Icarus reset check
   at both levels;
-- CI (`make ci`).
+- CI (`make ci`, 25 minutes from a fresh clone at commit 5d42727, exit 0).
 
 Open (each in `signoff/pending`):
 - top timing and electrical rules, unrepaired after the clock tree stage:
