@@ -15,8 +15,8 @@ The design is **not signed off**. The tile is routed to GDS and its whole
 The top is routed to GDS (run array-route-1) with its timing unrepaired: it
 misses setup by 262.7 ps at SS and hold by 53.1 ps, because the spine's
 clock tree arrives late against the tiles' once routed. Its whole `signoff`
-run had passed 13 checks and failed 10 when this pass ended, with drc, ir,
-gatesim, mutants and the rest still running (see Status). The RTL is frozen at commit
+run had passed 15 checks and failed 11 when this pass ended, with drc,
+mutants and the rest still running (see Status). The RTL is frozen at commit
 31d1900 (see `doc/spec.rst`, section "RTL freeze").
 
 ## Targets and results
@@ -48,7 +48,7 @@ changed after its `signoff` run (see Status).
 | SLVT share | at most 28% of cells | 0.4% over the array (4,232 of 1,034,130 cells), 0.4% in the tile | array-route-1, tile-eco-5 |
 | layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile, nothing above M7 in the top | tile-eco-5, array-route-1 |
 | pin sides | ID and load west, forces east, AXI south | as specified, floorplan check passes | array-place-3 |
-| static IR drop | 1% tile, 2% top | tile 0.19% (signoff ir); top not measured | tile-eco-5 |
+| static IR drop | 1% tile, 2% top | tile 0.19%; top 2.15% on VDD and 3.63% on VSS (missed) | tile-eco-5, signoff_array_2 |
 | power | no limit | tile 18.0 mW at TT, activity of the tile bench's pairs run | tile-eco-5 |
 
 ## Status
@@ -99,11 +99,12 @@ Open (each in `signoff/pending`):
 - the SDC items that the top's run failed (scan port drivers, loads and
   delays) and its crossings are mended in the configuration but not rerun
   (`nbe_array:sdc:*`, `nbe_array:constrained:*`, `nbe_array:crossings:*`);
-- the top's whole `signoff` run (signoff_array_2) had not finished drc, ir,
-  gatesim, mutants, routing, levels and the record when this pass ended
-  (`array_signoff`); it had passed lock, size, structure, design,
-  placement, grid, parasitics, corners, bench, power, coverage, macros and
-  exceptions;
+- the top's static IR drop: 2.15% on VDD and 3.63% on VSS against 2%
+  (`nbe_array:ir:*`);
+- the top's whole `signoff` run (signoff_array_2) had not finished drc,
+  mutants, levels and the record when this pass ended (`array_signoff`); it
+  had passed lock, size, structure, design, placement, grid, parasitics,
+  corners, bench, power, coverage, macros, exceptions, gatesim and routing;
 - the tile's skew is 59.3 ps against its 60 ps budget, and its 10,376 hold
   buffers (13% of its cells) sit mostly on scan links;
 - a reset of one edge with `test_mode` high trips the top's check on the
