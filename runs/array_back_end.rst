@@ -161,14 +161,14 @@ runs over the SRAM row.
 
 The top's whole ``signoff`` run (signoff_array_2) passed lock, size,
 structure, design, placement, grid, parasitics, corners, bench, power,
-coverage, macros, exceptions, gatesim and routing, and failed slack (setup −262.7 ps at SS,
+coverage, macros, exceptions, gatesim, routing and mutants, and failed slack (setup −262.7 ps at SS,
 hold −53.1 ps), electrical (3,590 pins over the 150 ps slew cap, up to
 0.98 ns at the far tiles' broadcast inputs), clocks (port registers up to
 118 ps from the mean, 134.7 ps clock-pin slew at TT), lvs (one M2 wire
 missing from the GDS), sdc and constrained (scan ports without driver,
 load and delays in the functional SDC, set since), rtl, equiv and
 crossings, and ir (2.15% on VDD at the LJ-14 SRAM, 3.63% on VSS in the
-spine, against 2%). drc and mutants had no result when this pass ended. It found the crossings
+spine, against 2%). drc had no result when this pass ended. It found the crossings
 between ``clk`` and ``cfg_clk`` unlisted, since the two clocks were not
 declared related, and the resets without entries. With
 ``related_clocks`` and three ``[[crossing]]`` entries a crossings-only run

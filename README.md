@@ -15,8 +15,8 @@ The design is **not signed off**. The tile is routed to GDS and its whole
 The top is routed to GDS (run array-route-1) with its timing unrepaired: it
 misses setup by 262.7 ps at SS and hold by 53.1 ps, because the spine's
 clock tree arrives late against the tiles' once routed. Its whole `signoff`
-run had passed 15 checks and failed 11 when this pass ended, with drc,
-mutants and the rest still running (see Status). The RTL is frozen at commit
+run had passed 16 checks and failed 11 when this pass ended, with drc and
+the rest still running (see Status). The RTL is frozen at commit
 31d1900 (see `doc/spec.rst`, section "RTL freeze").
 
 ## Targets and results
@@ -102,9 +102,10 @@ Open (each in `signoff/pending`):
 - the top's static IR drop: 2.15% on VDD and 3.63% on VSS against 2%
   (`nbe_array:ir:*`);
 - the top's whole `signoff` run (signoff_array_2) had not finished drc,
-  mutants, levels and the record when this pass ended (`array_signoff`); it
-  had passed lock, size, structure, design, placement, grid, parasitics,
-  corners, bench, power, coverage, macros, exceptions, gatesim and routing;
+  levels and the record when this pass ended (`array_signoff`); it had
+  passed lock, size, structure, design, placement, grid, parasitics,
+  corners, bench, power, coverage, macros, exceptions, gatesim, routing and
+  mutants;
 - the tile's skew is 59.3 ps against its 60 ps budget, and its 10,376 hold
   buffers (13% of its cells) sit mostly on scan links;
 - a reset of one edge with `test_mode` high trips the top's check on the
