@@ -60,6 +60,14 @@ The RTL is frozen at commit 31d1900, the carry-save adder tree. From there
 on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.
 
+Changes after the freeze:
+
+- the array joins the tiles' scan chains in its RTL. Reason: the top's
+  equivalence check in its sign-off run signoff_array_2 found the 48 tile
+  scan inputs that the RTL tied low and the scan stage joined (item
+  ``equiv/macros``). The bench, coverage and mutant checks pass on the
+  changed RTL.
+
 The die that the frozen RTL gives is 694.656 x 457.056 um (317,497 um\ :sup:`2`,
 1.52:1): two banks of six tiles of 103.68 x 164.16 um at 58% utilization,
 channels of 10.368 um between tiles, the 108 um spine with 12.096 um
@@ -274,7 +282,9 @@ Scan and clock gating
 Every pipeline register group sits behind ``nbe_clock_gate``, the kit's
 integrated clock gate with its test enable on ``scan_en``. Every flop except
 the reset synchronizers is a scan flop. Scan ports are declared in the RTL at
-both levels, with the outputs tied low until scan insertion.
+both levels. The tile's outputs are tied low until scan insertion; the
+array's RTL joins the tile chains, and its scan outputs carry the last
+tile's chain until the scan stage adds the spine's segment.
 
 The tile has four chains, stitched by location after placement. The flops are
 split by x into four stripes of equal count, each touching the spine edge;
@@ -302,13 +312,16 @@ inverting output, so a chain of odd length inverts.
 buffer tree that the scan stage builds, because the placer's buffering left
 it a chain too slow for shift mode.
 
-The array has eight chains (run array-scan-1). Each starts at its ``scan_in``
-pin on the south edge, runs through one eighth of the spine's scan flops
-(split by x and taken in bands of ten rows), then through one tile chain of
-each of the six tiles in its half of the array, and ends at its ``scan_out``
-pin. Chain 4h + t takes tile chain t of every tile in half h (west h = 0, east
-h = 1). The tiles' scan inputs, tied low in the RTL, are joined at this stage.
-The reset synchronizers' flops are not scanned.
+The array has eight chains. Each starts at its ``scan_in`` pin on the south
+edge, runs through one tile chain of each of the six tiles in its half of the
+array, then through one eighth of the spine's scan flops (split by x and
+taken in bands of ten rows), and ends at its ``scan_out`` pin. Chain 4h + t
+takes tile chain t of every tile in half h (west h = 0, east h = 1), column
+by column from the west, entering even columns at their north tile and odd
+columns at their south tile. The links between the tiles are in the RTL; the
+scan stage traces them, stops on any other order, and stitches the spine's
+segment between the last tile and ``scan_out``. The reset synchronizers'
+flops are not scanned.
 
 .. list-table::
    :header-rows: 1

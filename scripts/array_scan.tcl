@@ -30,7 +30,7 @@ if {$chains != 2 * $tile_chains} {
 }
 
 # TILES
-# Tiles 2c and 2c + 1 form column c. The west half of the columns feeds chains 0 to 3, the east half chains 4 to 7, and chain 4h + t runs through tile chain t of every tile in half h.
+# The RTL joins the tile chains: chain h * T + t runs from scan_in through tile chain t of every tile in half h of the columns, column by column from the west, entering even columns at their north tile (2c) and odd columns at their south tile (2c + 1). The stage traces each chain through the netlist and stops if it finds another order.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "nbe_tile"} {
@@ -48,14 +48,37 @@ for {set half 0} {$half < 2} {incr half} {
   set members {}
   for {set column [expr {$half * $columns / 2}]} {$column < ($half + 1) * $columns / 2} {incr column} {
     set pair [lrange $tiles [expr {2 * $column}] [expr {2 * $column + 1}]]
-    # Alternate columns are entered from the north and from the south, so each link crosses the spine once.
     lappend members {*}[expr {$column % 2 ? [lreverse $pair] : $pair}]
   }
   lappend halves $members
 }
 
+# The loads that a net reaches through buffers, and the ports among them.
+proc scan_reach {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads [list $inst [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $loads
+}
+
 # TOP FLOPS
-# The spine's flops are split by x into one stripe a chain, with equal counts, and each stripe is taken in bands of ten rows from south to north, towards the tiles.
+# The spine's flops are split by x into one stripe a chain, with equal counts, and each stripe is taken in bands of ten rows from south to north, away from the tiles' south bank.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -74,31 +97,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend orders [scan_snake $stripe $band 1]
 }
 
-# STITCH
-proc tile_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
-
+# TRACE AND STITCH
+# Each chain's tile part is checked against the order above. The spine's segment is then stitched between the last tile's scan output and the net that led to scan_out, which a new buffer beside the segment's last flop drives.
 set lengths {}
 set polarities {}
 set wire_lengths {}
 set segments {}
-set old_ties {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set in_port [$block findBTerm [lindex $inputs $chain]]
-  set out_port [$block findBTerm [lindex $outputs $chain]]
-  set previous [scan_input_buffer $chain $in_port]
-  set previous_xy [list [[$in_port getBBox] xMin] [[$in_port getBBox] yMin]]
+  set out_name [lindex $outputs $chain]
+  set tile_chain [expr {$chain % $tile_chains}]
+  set expected [lindex $halves [expr {$chain / $tile_chains}]]
   set wire 0
   set inversions 0
   set members {}
+  set reached [scan_reach [$in_port getNet]]
+  set previous_xy [list [[$in_port getBBox] xMin] [[$in_port getBBox] yMin]]
+  foreach tile $expected {
+    set want [list $tile "scan_in\[$tile_chain\]"]
+    if {$reached ne [list $want]} {
+      error "chain $chain reaches {$reached} where [$tile getName] scan_in\[$tile_chain\] is expected"
+    }
+    set box [[$tile findITerm "scan_in\[$tile_chain\]"] getBBox]
+    set wire [expr {$wire + abs([$box xMin] - [lindex $previous_xy 0]) + abs([$box yMin] - [lindex $previous_xy 1])}]
+    set out_iterm [$tile findITerm "scan_out\[$tile_chain\]"]
+    set box [$out_iterm getBBox]
+    set previous_xy [list [$box xMin] [$box yMin]]
+    if {[$out_iterm getNet] eq "NULL"} {
+      error "[$tile getName] scan_out\[$tile_chain\] is not connected"
+    }
+    set reached [scan_reach [$out_iterm getNet]]
+    incr inversions [expr {[lindex $tile_polarities $tile_chain] eq "inverted"}]
+    lappend members "[$tile getName] scan_in\[$tile_chain\] scan_out\[$tile_chain\] [lindex $tile_lengths $tile_chain] [lindex $tile_polarities $tile_chain]"
+  }
+  if {$reached ne [list [list port $out_name]]} {
+    error "chain $chain reaches {$reached} after its last tile, where $out_name is expected"
+  }
 
+  # The last tile's output moves to a net of its own, which enters the segment.
+  set tail_net [$out_iterm getNet]
+  $out_iterm disconnect
+  set previous [odb::dbNet_create $block "scan_tiles_out_$chain"]
+  $out_iterm connect $previous
   foreach inst [lindex $orders $chain] {
     set si [$inst findITerm SI]
     $si disconnect
@@ -110,32 +150,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr inversions
     lappend members [$inst getName]
   }
-
-  set tile_chain [expr {$chain % $tile_chains}]
-  foreach tile [lindex $halves [expr {$chain / $tile_chains}]] {
-    set si [$tile findITerm "scan_in\[$tile_chain\]"]
-    set tie_net [$si getNet]
-    $si disconnect
-    if {$tie_net ne "NULL"} {
-      lappend old_ties $tie_net
-    }
-    $si connect $previous
-    set box [$si getBBox]
-    set xy [list [$box xMin] [$box yMin]]
-    set wire [expr {$wire + abs([lindex $xy 0] - [lindex $previous_xy 0]) + abs([lindex $xy 1] - [lindex $previous_xy 1])}]
-    set previous [tile_net $tile "scan_out\[$tile_chain\]"]
-    set box [[$tile findITerm "scan_out\[$tile_chain\]"] getBBox]
-    set previous_xy [list [$box xMin] [$box yMin]]
-    incr inversions [expr {[lindex $tile_polarities $tile_chain] eq "inverted"}]
-    lappend members "[$tile getName] scan_in\[$tile_chain\] scan_out\[$tile_chain\] [lindex $tile_lengths $tile_chain] [lindex $tile_polarities $tile_chain]"
-  }
-
-  scan_output_buffer $chain $out_port $previous
-  set out_xy [list [[$out_port getBBox] xMin] [[$out_port getBBox] yMin]]
-  set wire [expr {$wire + abs([lindex $out_xy 0] - [lindex $previous_xy 0]) + abs([lindex $out_xy 1] - [lindex $previous_xy 1])}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $tail_net
+  $buffer setLocation {*}[lmap v $previous_xy {expr {int($v)}}]
+  $buffer setPlacementStatus PLACED
+  set out_box [[$block findBTerm $out_name] getBBox]
+  set wire [expr {$wire + abs([$out_box xMin] - [lindex $previous_xy 0]) + abs([$out_box yMin] - [lindex $previous_xy 1])}]
 
   set length [llength [lindex $orders $chain]]
-  foreach tile [lindex $halves [expr {$chain / $tile_chains}]] {
+  foreach tile $expected {
     incr length [lindex $tile_lengths $tile_chain]
   }
   lappend lengths $length
@@ -144,26 +168,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend segments $members
 }
 
-# The tie cells that held the tiles' scan inputs low are left without loads.
-set removed_ties 0
-foreach net [lsort -unique $old_ties] {
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
-    foreach iterm [$net getITerms] {
-      set tie [$iterm getInst]
-      if {![string match TIE* [[$tie getMaster] getName]]} {
-        error "[$net getName] is driven by [$tie getName], not by a tie cell"
-      }
-      odb::dbInst_destroy $tie
-      incr removed_ties
-    }
-    odb::dbNet_destroy $net
-  }
-}
-puts "scan chains: $removed_ties tie cells removed from the tiles' scan inputs"
-
 # SCAN ENABLE TREE
-# About 4,800 loads: the spine's flops and clock gates and the tiles' scan_en pins, in eight columns of twelve leaves of about fifty.
+# About 5,000 loads: the spine's flops and clock gates and the tiles' scan_en pins, in eight columns of twelve leaves of about fifty.
 scan_enable_tree 8 12
 
 # SUPPLIES OF THE NEW CELLS

@@ -140,6 +140,7 @@ module nbe_array
   logic [N_TILES-1:0][PF_BITS-1:0]       pf_data;
   logic [N_TILES-1:0]                    sf_valid;
   logic [N_TILES-1:0][PF_BITS-1:0]       sf_data;
+  logic [N_TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_in;
   logic [N_TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
 
   // OUTPUT
@@ -402,7 +403,7 @@ module nbe_array
       .sf_data   (sf_data[k]),
       .sf_ready  (sf_ready[k]),
       .scan_en   (scan_en),
-      .scan_in   ('0),
+      .scan_in   (tile_scan_in[k]),
       .scan_out  (tile_scan_out[k])
     );
   end
@@ -451,7 +452,35 @@ module nbe_array
   );
 
   // SCAN
-  // The chains are stitched at scan insertion.
-  assign scan_out = '0;
+  // Chain h * TILE_SCAN_CHAINS + t runs from scan_in through tile chain t of
+  // every tile in half h of the columns (h = 0 west, 1 east), column by column
+  // from the west. Even columns are entered at their north tile (2c) and odd
+  // columns at their south tile (2c + 1), so that each link crosses the spine
+  // once. The scan stage stitches a segment of the spine's own flops between
+  // the last tile and scan_out; until then scan_out is the last tile's output.
+  localparam int SCAN_HALF_TILES = N_TILES / 2;
+
+  if (N_TILES % 4 != 0 || ARRAY_SCAN_CHAINS != 2 * TILE_SCAN_CHAINS) begin : g_scan_size
+    $error("the scan chains need whole columns in each half and two array chains for each tile chain");
+  end
+
+  function automatic int scan_tile(int half, int position);
+    int column;
+    column = half * SCAN_HALF_TILES / 2 + position / 2;
+    return 2 * column + ((position % 2) ^ (column % 2));
+  endfunction
+
+  for (genvar h = 0; h < 2; h++) begin : g_scan_half
+    for (genvar t = 0; t < TILE_SCAN_CHAINS; t++) begin : g_scan_chain
+      for (genvar p = 0; p < SCAN_HALF_TILES; p++) begin : g_scan_link
+        if (p == 0) begin : g_first
+          assign tile_scan_in[scan_tile(h, p)][t] = scan_in[h * TILE_SCAN_CHAINS + t];
+        end else begin : g_next
+          assign tile_scan_in[scan_tile(h, p)][t] = tile_scan_out[scan_tile(h, p - 1)][t];
+        end
+      end
+      assign scan_out[h * TILE_SCAN_CHAINS + t] = tile_scan_out[scan_tile(h, SCAN_HALF_TILES - 1)][t];
+    end
+  end
 
 endmodule
