@@ -18,7 +18,8 @@ args = parser.parse_args()
 # SHORT END SEGMENTS
 # The router ends some wires with a stub of a few nanometres and no extension. KLayout's DEF reader joins such a stub to the segment before it and loses that segment's end extension, so the GDS misses metal that the database has. The stub lies inside that extension, so its point is dropped before reading.
 half_width = 9
-end_stub = re.compile(r"(\(\s*(\S+)\s+(\S+)\s*\))(\s+)\(\s*(\S+)\s+(\S+)\s+0\s*\)(?=\s*(?:;|NEW\b))")
+# Only a stub that follows a segment is dropped: a stub that is a whole wire of its own (two points after NEW) is drawn as it stands, since dropping its point left no wire at all (one M2 wire missing from the array's GDS in signoff_array_2).
+end_stub = re.compile(r"(?<=\))(\s+\(\s*(\S+)\s+(\S+)\s*\))(\s+)\(\s*(\S+)\s+(\S+)\s+0\s*\)(?=\s*(?:;|NEW\b))")
 dropped = []
 
 
