@@ -67,6 +67,14 @@ Changes after the freeze:
   scan inputs that the RTL tied low and the scan stage joined (item
   ``equiv/macros``). The bench, coverage and mutant checks pass on the
   changed RTL.
+- the broadcast multiplexer's select is registered in the broadcast unit,
+  one copy for each 20 of its 280 bits, in place of one register in the
+  controller. Reason: after placement (run array-place-4) the broadcast
+  missed setup at the far east tiles by 95.0 ps, of which 270 ps went on
+  fanning the single select register out to the 280 multiplexers. With the
+  copies placement met setup everywhere, +6.7 ps worst (run array-place-5).
+  The bench, coverage and mutant checks pass on the changed RTL; the
+  latency is unchanged.
 
 The die that the frozen RTL gives is 694.656 x 457.056 um (317,497 um\ :sup:`2`,
 1.52:1): two banks of six tiles of 103.68 x 164.16 um at 58% utilization,

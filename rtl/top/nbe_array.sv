@@ -91,7 +91,6 @@ module nbe_array
   logic                                  stationary_valid;
   logic                                  record_load;
   logic                                  config_load;
-  logic                                  side_select;
   logic                                  last_valid;
   logic [ATOM_INDEX_BITS-1:0]            last_index;
   logic [N_TILES-1:0]                    sf_ready;
@@ -260,7 +259,6 @@ module nbe_array
     .stationary_valid (stationary_valid),
     .record_load      (record_load),
     .config_load      (config_load),
-    .side_select      (side_select),
     .launch_valid     (bc_valid),
     .launch_swap      (launch_swap),
     .launch_tag       (launch_tag),
@@ -374,7 +372,6 @@ module nbe_array
     .record_load      (record_load),
     .config_load      (config_load),
     .config_record    (config_record),
-    .side_select      (side_select),
     .launch_swap      (launch_swap),
     .launch_tag       (launch_tag),
     .launch_end       (launch_end),

@@ -25,7 +25,6 @@ module nbe_bcast
   input  logic                                  record_load,      // LJ outputs hold its rows
   input  logic                                  config_load,
   input  logic [CFG_BITS-1:0]                   config_record,
-  input  logic                                  side_select,      // bc_data carries the side record
 
   // LAUNCH STAGE
   output logic                                  launch_swap,
@@ -141,7 +140,32 @@ module nbe_bcast
   assign side_record = {side_lj, side_config, side_low};
 
   // BROADCAST MULTIPLEXER
-  assign bc_data[PRELOAD_BITS-1:0] = side_select ? side_record : launch_data[PRELOAD_BITS-1:0];
+  // bc_data carries the side record in the cycle after a configuration or
+  // record load. The select is registered beside the multiplexer, one copy for
+  // each SELECT_SLICE bits: one register for all PRELOAD_BITS multiplexers took
+  // 270 ps of the cycle to reach them, and the broadcast then missed setup at
+  // the far tiles by 95 ps after placement (run array-place-4).
+  localparam int SELECT_SLICE = 20;
+  localparam int SELECT_COPIES = (PRELOAD_BITS + SELECT_SLICE - 1) / SELECT_SLICE;
+
+  logic [SELECT_COPIES-1:0]    side_select;
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    localparam int LOW = c * SELECT_SLICE;
+    localparam int WIDTH = (PRELOAD_BITS - LOW < SELECT_SLICE) ? PRELOAD_BITS - LOW : SELECT_SLICE;
+
+    // keep: the copies are equal registers, which synthesis would merge into one.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        side_select[c] <= 1'b0;
+      end else begin
+        side_select[c] <= config_load | record_load;
+      end
+    end
+
+    assign bc_data[LOW +: WIDTH] = side_select[c] ? side_record[LOW +: WIDTH] : launch_data[LOW +: WIDTH];
+  end
   assign bc_data[BC_BITS-1:PRELOAD_BITS] = launch_data[BC_BITS-1:PRELOAD_BITS];
 
 endmodule

@@ -29,7 +29,6 @@ module nbe_ctrl
   output logic                       stationary_valid,
   output logic                       record_load,
   output logic                       config_load,
-  output logic                       side_select,
 
   // LAUNCH STAGE
   input  logic                       launch_valid,
@@ -174,11 +173,9 @@ module nbe_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       bc_cfg <= 1'b0;
-      side_select <= 1'b0;
       bc_load <= '0;
     end else begin
       bc_cfg <= opening;
-      side_select <= opening | record_load;
       if (~record_load) begin
         bc_load <= '0;
       end else if (|bc_load) begin
