@@ -105,7 +105,9 @@ build/%/10_route.spef: build/%/10_route.odb $(call stamped,scripts/extract.tcl)
 build/%/10_eco.odb: build/%/10_route.odb build/%/10_route.spef $(call stamped,scripts/eco.tcl)
 	$(call stage,$*,$<,eco,CORNERS="slow fast" SPEF=build/$*/10_route.spef ROUTE_THREADS=$(ROUTE_CORES))
 
-build/nbe_array/10_eco.odb: $(call stamped,flow/nbe_array/constraints.tcl)
+# The top's ECO stage repairs slew as well (array_eco.tcl).
+build/nbe_array/10_eco.odb: build/nbe_array/10_route.odb build/nbe_array/10_route.spef $(call stamped,scripts/array_eco.tcl flow/nbe_array/constraints.tcl)
+	$(call stage,nbe_array,$<,array_eco,CORNERS="slow fast" SPEF=build/nbe_array/10_route.spef ROUTE_THREADS=$(ROUTE_CORES))
 
 build/nbe_tile/11_final.odb: build/nbe_tile/10_eco.odb $(call stamped,scripts/final.tcl)
 	$(call stage,nbe_tile,$<,final,CORNERS="slow fast")
@@ -121,17 +123,16 @@ build/nbe_tile/11_final.png: build/nbe_tile/11_final.odb $(call stamped,scripts/
 build/nbe_array/7_scan.odb: build/nbe_array/6_place.odb build/nbe_tile/scan_chains.txt $(call stamped,scripts/array_scan.tcl scripts/scan_common.tcl)
 	$(call stage,nbe_array,$<,array_scan)
 
-build/nbe_array/8_cts.odb: build/nbe_array/7_scan.odb $(TILE_VIEWS) $(call stamped,scripts/array_cts.tcl)
+build/nbe_array/8_cts.odb: build/nbe_array/7_scan.odb $(TILE_VIEWS) $(call stamped,scripts/array_cts.tcl scripts/array_clock.tcl)
 	$(call stage,nbe_array,$<,array_cts,CORNERS="slow fast")
 
-build/nbe_array/9_groute.odb: build/nbe_array/8_cts.odb $(call stamped,scripts/array_global_route.tcl)
+build/nbe_array/9_groute.odb: build/nbe_array/8_cts.odb $(TILE_VIEWS) $(call stamped,scripts/array_global_route.tcl scripts/array_clock.tcl)
 	$(call stage,nbe_array,$<,array_global_route,CORNERS="slow fast")
 
 build/nbe_array/10_route.odb: build/nbe_array/9_groute.odb $(call stamped,scripts/array_route.tcl)
 	$(call stage,nbe_array,$<,array_route,CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_CORES))
 
-# The array's setup misses come from its clock tree, which an ECO cannot mend, so its final stage reads the routed database until the tree is rebuilt.
-build/nbe_array/11_final.odb: build/nbe_array/10_route.odb $(call stamped,scripts/final.tcl)
+build/nbe_array/11_final.odb: build/nbe_array/10_eco.odb $(call stamped,scripts/final.tcl)
 	$(call stage,nbe_array,$<,final,CORNERS="slow fast")
 
 # The SRAMs have no layout in the kit, so their cells stay empty and the sign-off takes them as black boxes.

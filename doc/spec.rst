@@ -248,23 +248,33 @@ Clock tree
 ``clk`` enters at the south centre and runs up the channel between the two
 middle tiles of the south bank to the spine centre, with one repeater half
 way. From the centre a line runs along the spine to each side, with a
-repeater at every column but the nearest, and each column has a tap that
-drives its north and its south tile clock pin. The spine's flops and clock
-gates hang on a root of their own at the centre, below which the tree
-builder makes their tree, and ``cfg_clk`` gets a tree of its own from its
-pin.
+repeater at every column but the nearest. Each column has taps on its line:
+a tile tap that drives its north and its south tile clock pin, a spine tap
+that roots the tree of the spine registers nearest that column, and, where
+the broadcast unit has registers, a broadcast tap for them. A clock gate
+whose registers lie under several columns is copied, one copy for each
+column's group, so that no gated tree spans more than one column.
+``cfg_clk`` gets a tree of its own from its pin.
 
 ASAP7's buffers are slow at the slow corner (about 35 ps for a BUFx16f
 before any wire), so the repeaters stand about 110 um apart and the taps of
 the near columns are padded with delay buffers until every tile clock pin is
-within 10 ps of the latest. The tiles' flops are clocked the tile's own
+within 8 ps of the latest. The tiles' flops are clocked the tile's own
 insertion delay after their clock pin (the clock tree path of its timing
-view). The broadcast, the stall and the force paths cross the tile boundary
-at full rate and the far tiles cannot be clocked late, so the spine's root
-and then ``cfg_clk`` are delayed by chains of buffers until the mean clock
-arrival at their flops meets the tiles' flops within 10 ps. The SRAM clock
-pins are taken off the clock before the tree is built and joined to the leaf
-of the nearest spine flop afterwards.
+view). The stall and the force paths cross the tile boundary at full rate
+and the far tiles cannot be clocked late, so each spine tap is delayed by a
+chain of buffers until its latest register leaf meets the tiles' flops
+within 8 ps, and every earlier leaf is then padded to the same time, since
+the tree builder balances neither gated against free branches nor one tree
+against another. ``cfg_clk`` is delayed at its pin and balanced the same
+way. The broadcast's source registers are clocked 150 ps ahead of the
+tiles' flops (useful skew): the broadcast crosses up to 490 um of spine to
+the far east tiles, while the SRAM reads into those registers have several
+hundred picoseconds to spare. The clock tree stage balances on placement
+estimates; the global route stage balances the taps again on routed
+estimates, padding early taps and taking padding out of late ones. The SRAM
+clock pins are taken off the clock before the trees are built and driven
+afterwards by a buffer of their own on the leaf of the nearest spine flop.
 
 The budget is 595 ps from the ``clk`` pin to any tile flop and 100 ps of
 skew over all tile flops. Inside the tile we budget 300 ps of insertion
@@ -279,7 +289,10 @@ Power
 The tile grid has M1 and M2 rails and M5 straps, with its supply pins on M5.
 The top grid has rails in the spine, M5 and M6 straps in the spine, M6 straps
 over the tiles joined to their M5 pins, and M7 straps over the whole die as
-the block's supply pins. The static drop limit of 3% per rail is shared out
+the block's supply pins. The grid's halo around the tiles and SRAMs is a
+row pair deep towards the rows, so that the spine's M5 straps reach its
+outermost rails, and each LJ table (64x28, about 3.3 mW in signoff's power
+figure on 6 um of height) has an M6 pair across its middle. The static drop limit of 3% per rail is shared out
 as 1.0% inside a tile and 2.0% at the top, because the drops of the two
 levels add. SRAM power is taken as 4.0 mW for each 256x256, 1.5 mW for the
 64x256 and 0.3 mW for each 64x28.

@@ -187,3 +187,83 @@ the taps on routed estimates, and repair before global routing.
 
 .. image:: array_place_3.png
    :width: 500
+
+Second pass
+===========
+
+Runs array-place-4 and -5, array-scan-2, array-cts-8 to -13 and the global
+route trials below rebuilt the top after two RTL changes (the tile chain
+links and the broadcast select copies, see ``doc/spec.rst``, section "RTL
+freeze") with a new grid, a new clock structure and an ECO stage.
+
+Placement and the broadcast select
+----------------------------------
+
+array-place-4 (tile chain links in the RTL) missed setup by 95.0 ps at
+placement on the broadcast to the far east tiles. The single
+``side_select`` register took 270 ps to reach its 280 multiplexers::
+
+    u_ctrl/side_select$_SDFF_PP0_/QN      72.1
+    u_ctrl/_0980_/Y (INVx4)              101.6
+    u_bcast/place68590/Y (BUFx10, 43)    206.0
+    u_bcast/place68588/Y (BUFx2, 11)     281.4
+    u_bcast/_2217_/Y (OA21x2)            340.0
+    ... nine buffers across the spine ...
+    g_tile[10].u_tile/bc_data[275]       801.7   slack -95.0
+
+With the select registered in the broadcast unit, one copy for each 20
+bits, array-place-5 met setup everywhere at placement (worst +6.7 ps, a
+scan output; +11.0 ps on the broadcast).
+
+Grid
+----
+
+signoff_array_2's VSS drop of 3.63% sat on the spine's outermost rail at
+the north tiles (y = 280.26 um): the core grid's M5 straps ended at
+279.743 um, short of that rail, because the tiles' grid halo of 2.16 um
+reached over it, so the rail had no via and was fed along M1 and M2 from the
+channels. The halo towards the rows is now 0.54 um, and the straps run to
+280.283 um with a via on that rail (checked on the new grid's shapes at
+x = 505.9 um, north and south). The VDD drop of 2.15% sat at the LJ tables
+(fakeram7_64x28, 3.3 mW each in signoff's power figures on 14.6 x 6 um),
+fed only through the core's M5 straps up to the M6 pair above them; each
+now has an M6 pair across its middle. signoff's own drop script, given the
+new grid on the placed top (array-place-4) and the power figures of
+signoff_array_2, read 1.50% on VDD and 1.47% on VSS; instance names of the
+new netlist that differ from the old got no power in that trial.
+
+Clock structure
+---------------
+
+The spine's registers now hang on a spine tap in each column, on the line
+that also drives that column's tile tap, and clock gates whose registers
+span columns are copied per column (22 copies). In array-cts-10 the clock
+tree stage met setup within 5.1 ps and hold with 22.5 ps to spare at SS on
+placement estimates after repair (9,137 hold buffers, against 11,481 with
+one spine root in array-cts-8). The same database, routed globally, read::
+
+    global route slow: setup wns -168.3, hold wns 9.9 ps
+    global route fast: setup wns 205.6, hold wns -13.8 ps
+
+with no overflow. The worst path was the broadcast from
+``u_bcast/launch_data[183]`` to tile 11, 816 ps of it between the launch
+flop and the tile pin, about 490 um away. Padding every early register leaf
+again on routed estimates made it worse (setup -223.9 ps, hold -97.3 ps: the
+tap and leaf steps chased each other), so the global route stage now moves
+taps only, and the clock tree stage pads taps until none moves and only
+then leaves. The broadcast's source registers got taps of their own, set
+150 ps ahead of the tiles' flops (array-cts-13), since the SRAM reads into
+them have several hundred picoseconds to spare.
+
+array-cts-13 still left setup at -46.3 ps after repair, on the load port's
+registers: ``u_atom_store/load_word[167]`` was clocked at 554.6 ps against a
+mean of 624.8 ps, and hold repair had put ten buffers on its input. Its
+leaf also drove clock gates, so the balance could not delay the leaf's
+driver without the gates' trees. Such leaves now get a delay chain for their
+registers alone (array-cts-14).
+
+The tile clock pins read 343 to 385 ps at SS on routed estimates, against
+about 315 ps in the first pass: the line nets now also carry the spine taps,
+which legalization moved up to 60 um off the line beside the SRAM row. With
+the tile's 257 ps inside, the far tiles' flops come to about 630 ps, over
+the 595 ps budget.

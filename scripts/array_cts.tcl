@@ -4,8 +4,9 @@ set reports $build/reports
 file mkdir $reports
 
 # CLOCK WIRES
-# The trunk is routed on the upper layers, so clock wires are estimated on M6.
-set_wire_rc -clock -layer M6
+# Clock nets are routed on M4 to M7 and the trees mostly on M4 and M5, so clock wires are estimated on M5. Estimated on M6, the spine's tree read about 240 ps later once routed (array-groute-2).
+set_wire_rc -clock -layer M5
+source scripts/array_clock.tcl
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on the tiles' macro tree and clock them far ahead of the spine's flops. Their clock pins are taken off the clock and joined to the register tree once it is built.
@@ -23,23 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TRUNK
-# The clock enters at the south centre and runs up the middle channel to the spine centre. From there a line runs along the spine each way, with a repeater at every column but the nearest, and each column has a tap that drives its north and south tile clock pins. ASAP7's buffers are slow at the slow corner, so the repeaters stand far apart, and the spine's registers hang on a root of their own at the centre.
-proc clock_buffer {name master input x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-proc pin_x {iterm} {
-  set box [$iterm getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-
+# The clock enters at the south centre and runs up the middle channel to the spine centre. From there a line runs along the spine each way, with a repeater at every column but the nearest. Each column has two taps on its line: a tile tap for its north and south tile clock pins, and a spine tap that roots the tree of the spine registers nearest that column. The spine's trees so span one column each, and share the trunk and line with the tiles they talk to.
 set clock_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
 set tile_pins {}
@@ -66,13 +51,78 @@ foreach iterm $tile_pins {
 }
 set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set column_xs [lsort -real [dict keys $columns]]
+proc nearest_column {x} {
+  global column_xs
+  set best 0
+  for {set i 1} {$i < [llength $column_xs]} {incr i} {
+    if {abs($x - [lindex $column_xs $i]) < abs($x - [lindex $column_xs $best])} {
+      set best $i
+    }
+  }
+  return $best
+}
+
+# CLOCK GATES BY COLUMN
+# A clock gate whose registers lie under several columns is split: the group nearest its own place keeps it, and every other column's group gets a copy with the same enables, placed at the group's centre. Each gate then hangs on the spine tap of its group's column.
+set split 0
+set gate_columns [dict create]
+foreach iterm $register_pins {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach load [input_loads $gclk] {
+    dict lappend groups [nearest_column [pin_x $load]] $load
+  }
+  set own [nearest_column [pin_x $iterm]]
+  if {![dict exists $groups $own]} {
+    set own [lindex [dict keys $groups] 0]
+    dict for {column loads} $groups {
+      if {[llength $loads] > [llength [dict get $groups $own]]} {
+        set own $column
+      }
+    }
+  }
+  dict for {column loads} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {pin_x $load}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {pin_y $load}]] / [llength $loads]}]
+    if {$column == $own} {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      dict set gate_columns [$inst getName] $column
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_column_$column"]
+    foreach pin [$inst getITerms] {
+      set name [[$pin getMTerm] getName]
+      if {[$pin isInputSignal] && $name ne "CLK" && [$pin getNet] ne "NULL"} {
+        [$copy findITerm $name] connect [$pin getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$inst getName]_column_${column}_gclk"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $copy_net
+    }
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm CLK] connect $clock_net
+    lappend register_pins [$copy findITerm CLK]
+    dict set gate_columns [$copy getName] $column
+    incr split
+  }
+}
+puts "clock gates: $split copies for columns"
 
 set trunk_net [clock_buffer clock_root BUFx16f_ASAP7_75t_L $clock_net $trunk_x [$port_box yMax]]
 set trunk_net [clock_buffer clock_trunk BUFx16f_ASAP7_75t_L $trunk_net $trunk_x [expr {$spine_centre / 2}]]
 set centre_net [clock_buffer clock_centre BUFx16f_ASAP7_75t_L $trunk_net $trunk_x $spine_centre]
-set taps {}
+set spine_nets [dict create]
+set line_nets [dict create]
 foreach side {west east} {
-  set side_columns [lsort -real [lmap x [dict keys $columns] {expr {($side eq "west") == ($x < $trunk_x) ? abs($x - $trunk_x) : [continue]}}]]
+  set side_columns [lsort -real [lmap x $column_xs {expr {($side eq "west") == ($x < $trunk_x) ? abs($x - $trunk_x) : [continue]}}]]
   set line_net $centre_net
   set index 0
   foreach distance $side_columns {
@@ -80,66 +130,57 @@ foreach side {west east} {
     if {$index > 0} {
       set line_net [clock_buffer clock_line_${side}_$index BUFx16f_ASAP7_75t_L $line_net $x $spine_centre]
     }
-    set tap_net [clock_buffer clock_tap_${side}_$index BUFx12f_ASAP7_75t_L $line_net $x $spine_centre]
-    foreach key [dict keys $columns] {
-      if {abs($key - $x) < 1} {
-        foreach iterm [dict get $columns $key] {
-          $iterm disconnect
-          $iterm connect $tap_net
-        }
-      }
+    set tap_net [clock_buffer clock_tile_${side}_$index BUFx12f_ASAP7_75t_L $line_net $x $spine_centre]
+    foreach iterm [dict get $columns [lindex $column_xs [nearest_column $x]]] {
+      $iterm disconnect
+      $iterm connect $tap_net
     }
-    lappend taps clock_tap_${side}_$index
+    dict set spine_nets [nearest_column $x] [clock_buffer clock_spine_${side}_$index BUFx16f_ASAP7_75t_L $line_net $x $spine_centre]
+    dict set line_nets [nearest_column $x] [list $line_net $side $index $x]
     incr index
   }
 }
-set spine_net [clock_buffer clock_spine BUFx16f_ASAP7_75t_L $centre_net $trunk_x $spine_centre]
+# BROADCAST TAPS
+# The broadcast's source registers (the broadcast unit's flops and clock gates) hang on taps of their own in their columns, which the balance sets broadcast_lead (array_clock.tcl) ahead of the tiles' flops: the broadcast crosses up to 490 um of spine to the far east tiles, while the SRAM reads into those registers have several hundred ps to spare.
+set broadcast_nets [dict create]
+set counts [dict create]
 foreach iterm $register_pins {
+  set inst [$iterm getInst]
+  set column [expr {[dict exists $gate_columns [$inst getName]] ? [dict get $gate_columns [$inst getName]] : [nearest_column [pin_x $iterm]]}]
   $iterm disconnect
-  $iterm connect $spine_net
+  if {[string match u_bcast/* [$inst getName]]} {
+    if {![dict exists $broadcast_nets $column]} {
+      lassign [dict get $line_nets $column] line_net side index x
+      dict set broadcast_nets $column [clock_buffer clock_bcast_${side}_$index BUFx16f_ASAP7_75t_L $line_net $x $spine_centre]
+    }
+    $iterm connect [dict get $broadcast_nets $column]
+    dict incr counts broadcast
+    continue
+  }
+  $iterm connect [dict get $spine_nets $column]
+  dict incr counts $column
+}
+# A column without registers near it keeps no spine tap.
+dict for {column net} $spine_nets {
+  if {![dict exists $counts $column]} {
+    set tap [net_driver $net]
+    puts "clock trunk: no registers for [$tap getName]"
+    [$tap findITerm A] disconnect
+    [$tap findITerm Y] disconnect
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+    dict unset spine_nets $column
+  }
 }
 detailed_placement
-puts [format "clock trunk: %d tile clock pins on %d column taps, %d register clock pins on the spine root" [llength $tile_pins] [llength $taps] [llength $register_pins]]
-
-# TAP BALANCE
-# Near columns are padded with delay buffers ahead of their taps until every tile clock pin is within 10 ps of the latest at the slow corner.
-proc delay_pin {iterm count name} {
-  set box [[$iterm getInst] getBBox]
-  set input [$iterm getNet]
-  for {set index 0} {$index < $count} {incr index} {
-    set input [clock_buffer ${name}_$index BUFx4f_ASAP7_75t_L $input [$box xMin] [$box yMin]]
-  }
-  $iterm disconnect
-  $iterm connect $input
-}
-set_propagated_clock [all_clocks]
-set sta_tile_pins [dict create]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == nbe_tile" *] -filter "name == clk"] {
-  dict set sta_tile_pins [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] $pin
-}
-set padding 0
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [dict create]
-  foreach tap $taps {
-    set loads [lmap iterm [[[[$block findInst $tap] findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    dict set arrivals $tap [get_property [dict get $sta_tile_pins [string map {\\ ""} [[[lindex $loads 0] getInst] getName]]] arrival_max_rise]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set early [lmap tap $taps {expr {[dict get $arrivals $tap] < $latest - 10 ? $tap : [continue]}}]
-  puts [format "tap balance round %d: tile clock pins from %.1f to %.1f ps, %d taps early" $round [tcl::mathfunc::min {*}[dict values $arrivals]] $latest [llength $early]]
-  if {[llength $early] == 0} break
-  foreach tap $early {
-    delay_pin [[$block findInst $tap] findITerm A] 1 ${tap}_pad_$round
-    incr padding
-  }
-  detailed_placement
-}
-puts "tap balance: $padding delay buffers"
+puts [format "clock trunk: %d tile clock pins on %d tile taps, %d register clock pins on %d spine taps (%s) and %d broadcast taps (%d)" \
+  [llength $tile_pins] [llength [clock_taps tile]] [llength $register_pins] [dict size $spine_nets] \
+  [join [lmap column [lsort -integer [dict keys $spine_nets]] {dict get $counts $column}] ", "] \
+  [dict size $broadcast_nets] [dict get $counts broadcast]]
 
 # TREES
-# The spine's root, the configuration clock and the gated clocks get a tree each, so the trunk is left as built.
-set tree_nets [list $spine_net [[$block findBTerm cfg_clk] getNet]]
+# Each spine and broadcast tap, the configuration clock and each gated clock get a tree of their own, so the trunk is left as built.
+set tree_nets [concat [dict values $spine_nets] [dict values $broadcast_nets] [list [[$block findBTerm cfg_clk] getNet]]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
@@ -170,51 +211,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-estimate_parasitics -placement
-
-# LATENCY BALANCE
-# A tile's flops are clocked its Liberty's clock tree path after its clock pin, and the spine's flops must be clocked with them, since the broadcast, the stall and the forces cross at full rate. The spine's root and then the configuration clock are delayed by chains of buffers until their mean arrivals at the slow corner meet the tiles' flops within 10 ps.
-proc tile_insertion {corner} {
-  set lib [open build/nbe_tile/views/nbe_tile_$corner.lib]
-  set text [read $lib]
-  close $lib
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> rise fall]} {
-    error "no clock tree path in the tile's $corner view"
-  }
-  return [expr {($rise + $fall) / 2}]
-}
-proc mean_arrival {pins} {
-  if {[llength $pins] == 0} {
-    error "no clock pins to average"
-  }
+# TAP AND LATENCY BALANCE
+# A tile's flops are clocked its Liberty's clock tree path after its clock pin, and the spine's registers must be clocked with them, since the broadcast, the stall and the forces cross at full rate. The configuration clock's registers are first delayed by a chain of buffers at its pin until their mean arrival meets the latest tile clock pin plus the tile's insertion delay. Then near tile taps are padded to the latest tile clock pin, each spine tap to the tiles' flops, and every early register leaf to the same target, on placement estimates; the global route stage balances again on routed estimates.
+proc register_mean {clock} {
   set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-proc spine_clock_pins {clock} {
-  set pins {}
+  set count 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend pins $pin
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
     }
   }
-  return $pins
+  return [expr {$sum / $count}]
 }
-proc arrivals {} {
-  estimate_parasitics -placement
-  set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == nbe_tile" *] -filter "name == clk"]
-  return [list [expr {[mean_arrival $tile_pins] + [tile_insertion slow]}] [mean_arrival [spine_clock_pins clk]] [mean_arrival [spine_clock_pins cfg_clk]]]
-}
-proc report_balance {stage} {
-  lassign [arrivals] tiles spine config
-  puts [format "%s: mean clock arrival at the tiles' flops %.1f ps, at the spine's clk flops %.1f ps, at its cfg_clk flops %.1f ps (slow)" $stage $tiles $spine $config]
-}
-
-# Every load of the net moves to the end of a new chain of buffers that the net drives.
 proc delay_loads {net count name} {
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads [input_loads $net]
   set box [[lindex $loads 0] getBBox]
   set input $net
   for {set index 0} {$index < $count} {incr index} {
@@ -226,37 +237,25 @@ proc delay_loads {net count name} {
   }
   return $input
 }
-
-report_balance "after tree"
 set config_net [[$block findBTerm cfg_clk] getNet]
-set inserted 0
-foreach target {spine config} {
-  set step 0
-  for {set round 0} {$round < 5} {incr round} {
-    lassign [arrivals] tiles spine config
-    set late [expr {$target eq "spine" ? $tiles - $spine : $spine - $config}]
-    if {$late < 10} break
-    # The first round inserts one buffer; later rounds insert what the rest needs at the delay that the rounds before gave.
-    set count [expr {$round == 0 ? 1 : max(1, int(round($late / $step)))}]
-    set before [expr {$target eq "spine" ? $spine : $config}]
-    if {$target eq "spine"} {
-      delay_pin [[$block findInst clock_spine] findITerm A] $count clock_spine_delay_${round}
-    } else {
-      set config_net [delay_loads $config_net $count clock_config_delay_${round}]
-    }
-    incr inserted $count
-    lassign [arrivals] tiles spine config
-    set after [expr {$target eq "spine" ? $spine : $config}]
-    set step [expr {max(5.0, ($after - $before) / $count)}]
-    puts [format "latency balance: %d buffers for the %s, %.1f ps each" $count $target $step]
-  }
+set step 18.0
+for {set round 0} {$round < 5} {incr round} {
+  # The tile taps are padded to the latest tile clock pin below, so the tiles' flops will stand the tile's insertion delay after it.
+  set target [expr {[tcl::mathfunc::max {*}[dict values [tap_means [clock_arrivals placement] tile]]] + [tile_insertion slow]}]
+  set late [expr {$target - [register_mean cfg_clk]}]
+  puts [format "configuration clock round %d: %.1f ps early against the tiles' flops (slow)" $round $late]
+  if {$late < 10} break
+  set count [expr {max(1, int(round($late / $step)))}]
+  set config_net [delay_loads $config_net $count clock_config_delay_$round]
+  estimate_parasitics -placement
+  set step [expr {max(5.0, ($late - ($target - [register_mean cfg_clk])) / $count)}]
 }
-puts "latency balance: $inserted delay buffers"
-report_balance "after balance"
+balance_taps placement 8 10 cts 1
+report_taps placement "after balance"
 write_db $build/8_cts_tree.odb
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM joins the leaf net of the nearest spine flop whose tree grows from the SRAM's own clock net.
+# Each SRAM is clocked from the leaf net of the nearest spine flop whose tree grows from the SRAM's own clock net, through a buffer of its own beside that flop, so that the SRAM's clock pin and the wire to it do not slow the leaf's flops.
 proc distance {a b} {
   set box_a [$a getBBox]
   set box_b [$b getBBox]
@@ -264,12 +263,7 @@ proc distance {a b} {
 }
 proc tree_root {net} {
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       return [$net getName]
     }
@@ -298,15 +292,19 @@ foreach ram $rams {
     set d [distance $clock_pin $pin]
     if {$d < $best_distance} {
       set best $leaf
+      set best_pin $clock_pin
       set best_distance $d
     }
   }
   if {$best eq ""} {
     error "no register leaf on $clock_name for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "SRAM clock: %s on %s (tree of %s), %.1f um from its flop" [[$pin getInst] getName] [$best getName] $clock_name [ord::dbu_to_microns $best_distance]]
+  set ram_name [string map {/ _ . _ \\ "" \[ "" \] ""} [[$pin getInst] getName]]
+  set box [$best_pin getBBox]
+  $pin connect [clock_buffer clock_sram_$ram_name BUFx12f_ASAP7_75t_L $best [$box xMin] [$box yMin]]
+  puts [format "SRAM clock: %s from %s (tree of %s), %.1f um from its flop" [[$pin getInst] getName] [$best getName] $clock_name [ord::dbu_to_microns $best_distance]]
 }
+detailed_placement
 
 # CONSTRAINTS AGAINST THE TREE
 # Port delays now count from the mean clock arrival at the registers. The test ports are set again as in the load step.
@@ -339,15 +337,17 @@ estimate_parasitics -placement
 report_corners "after tree"
 
 # TIMING REPAIR
-repair_design
-repair_timing -setup -repair_tns 100
+# Setup repair may take buffers out (it removed 800 in array-cts-6), which left broadcast nets of 400 um unbuffered and slews up to 1.25 ns; buffer removal is off, and the electrical repair runs again after it.
+repair_design -slew_margin 10
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_corners "after repair"
-report_balance "after repair"
+report_taps placement "after repair"
 
 # REPORTS
 report_clock_skew

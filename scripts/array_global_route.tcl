@@ -19,6 +19,7 @@ pin_access
 global_route -congestion_report_file $reports/9_groute_congestion.rpt -verbose
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
+source scripts/array_clock.tcl
 
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -30,9 +31,44 @@ proc report_corners {stage} {
   }
 }
 report_corners "global route"
+report_taps global_routing "global route"
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1 > $reports/9_groute_${corner}_setup_ends_before_balance.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1 > $reports/9_groute_${corner}_hold_ends_before_balance.txt
+}
+report_checks -scenes slow -path_delay max -fields {fanout cap slew} -digits 1 -group_path_count 3 > $reports/9_groute_worst_path_before_balance.txt
+
+# CLOCK BALANCE ON ROUTED ESTIMATES
+# The taps were balanced on placement estimates. With the wires routed, near tile taps are padded again to the latest tile clock pin and each spine tap is padded, or loses padding, to meet the tiles' flops. Only the clock nets that change are routed again.
+global_route -start_incremental
+# Placement estimates put the far columns' line late, so the clock tree stage padded the near tile taps; routed on the upper layers the far line is faster. Padding that leaves a tile tap later than the latest tile tap without padding comes out first.
+set arrivals [clock_arrivals global_routing]
+set tiles [tap_means $arrivals tile]
+set unpadded {}
+dict for {tap mean} $tiles {
+  set driver [net_driver [[[$block findInst $tap] findITerm A] getNet]]
+  if {$driver eq "" || ![string match *_pad_* [$driver getName]]} {
+    lappend unpadded $mean
+  }
+}
+set latest [tcl::mathfunc::max {*}$unpadded]
+set taken 0
+dict for {tap mean} $tiles {
+  if {$mean > $latest + 8} {
+    incr taken [undelay_pin [[$block findInst $tap] findITerm A] [expr {int(round(($mean - $latest) / 18.0))}]]
+  }
+}
+puts [format "tile taps: latest without padding %.1f ps, %d padding buffers taken out" $latest $taken]
+detailed_placement
+balance_taps global_routing 8 4 groute 0
+global_route -end_incremental -congestion_report_file $reports/9_groute_balance_congestion.rpt
+global_connect
+estimate_parasitics -global_routing
+report_corners "after balance"
+report_taps global_routing "after balance"
 
 # REPAIR ON ROUTED ESTIMATES
-# Not done on the array yet. With routed estimates, repair_design over all 60,000 nets had not finished its first pass after 18 minutes (run array-groute-2), and hold repair under the incremental global router had not finished 2,332 endpoints after 20 minutes (run array-groute-3). Most setup misses come from the spine's clock arriving about 240 ps later than the placement estimates gave, which no logic repair mends.
+# Not done here: with routed estimates, repair_design over all 60,000 nets had not finished its first pass after 18 minutes (run array-groute-2), and hold repair under the incremental global router had not finished 2,332 endpoints after 20 minutes (run array-groute-3). The routed database is repaired in the ECO stage, on extracted parasitics.
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rule, so there is nothing to repair.

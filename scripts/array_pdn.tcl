@@ -39,10 +39,22 @@ add_pdn_connect -grid array -layers {M5 M6}
 add_pdn_connect -grid array -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # TILE AND SRAM GRIDS
-define_pdn_grid -name tiles -macro -cells nbe_tile -halo "$ram_halo $ram_halo $ram_halo $ram_halo"
+# The halos keep the core grid's straps off the macros. Towards the rows they are only a row pair deep: with the placement halo of 2.16 um, the M5 straps ended short of the spine's outermost rails, which then had no via to the straps and were fed along M1 and M2 from the channels (3.63% static drop on VSS at the spine's north edge in signoff_array_2).
+set grid_halo [list $ram_halo $pdn_halo_y $ram_halo $pdn_halo_y]
+define_pdn_grid -name tiles -macro -cells nbe_tile -halo $grid_halo
 add_pdn_connect -grid tiles -layers {M5 M6}
-define_pdn_grid -name rams -macro -cells $rams -halo "$ram_halo $ram_halo $ram_halo $ram_halo"
+set small_rams [lmap ram $rams {expr {[string match *x28 $ram] ? $ram : [continue]}}]
+define_pdn_grid -name rams -macro -cells [lmap ram $rams {expr {$ram in $small_rams ? [continue] : $ram}}] -halo $grid_halo
 add_pdn_connect -grid rams -layers {M4 M5}
+# The LJ tables draw about 3.3 mW each on 6 um of height, fed only through the core's M5 straps up to the M6 pair above them (2.15% static drop on VDD in signoff_array_2). An M6 pair across the middle of each halves the M5 run and doubles its ends.
+foreach ram $small_rams {
+  set height [ord::dbu_to_microns [[[ord::get_db] findMaster $ram] getHeight]]
+  define_pdn_grid -name small_$ram -macro -cells $ram -halo $grid_halo
+  add_pdn_stripe -grid small_$ram -layer M6 -width 0.288 -spacing 0.096 -pitch $height -offset [expr {$height / 2 - 0.288 - 0.048}]
+  add_pdn_connect -grid small_$ram -layers {M4 M5}
+  add_pdn_connect -grid small_$ram -layers {M5 M6}
+  add_pdn_connect -grid small_$ram -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
 pdngen
 
 write_db $build/3_pdn.odb

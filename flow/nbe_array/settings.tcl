@@ -2,6 +2,7 @@
 set core_margin [expr {2 * $row_height * 4}]
 set ram_channel 12.096
 set ram_halo 2.16
+set pdn_halo_y 0.54
 
 # ROUTING
 set min_layer M2

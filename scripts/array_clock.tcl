@@ -1,0 +1,361 @@
+# Procedures shared by the array's clock tree stage and its global route stage, which balances the tree again on routed estimates.
+
+# The broadcast's source registers are clocked this far ahead of the tiles' flops (ps, slow corner): useful skew for the broadcast across the spine (see the clock tree stage).
+set ::broadcast_lead 150
+
+# A buffer placed at (x, y) that drives a new clock net from the given net.
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc pin_y {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# DELAY CHAINS
+# count delay buffers are put ahead of a clock pin, beside it.
+proc delay_pin {iterm count name} {
+  set box [[$iterm getInst] getBBox]
+  set input [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set input [clock_buffer ${name}_$index BUFx4f_ASAP7_75t_L $input [$box xMin] [$box yMin]]
+  }
+  $iterm disconnect
+  $iterm connect $input
+}
+
+# A chain of count delay buffers, placed at the centre of the given sinks, is put between a net and those sinks only; the net's other loads keep it.
+proc delay_sinks {net sinks count name} {
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {pin_x $iterm}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {pin_y $iterm}]] / [llength $sinks]}]
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set input [clock_buffer ${name}_$index BUFx4f_ASAP7_75t_L $input $x $y]
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+# Up to count delay buffers that an earlier step put straight ahead of a clock pin are taken out again. Returns how many were.
+proc undelay_pin {iterm count} {
+  set removed 0
+  while {$removed < $count} {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {_(pad|delay)_[a-z]*\d+_\d+$} [$driver getName]] || [llength [input_loads $net]] != 1} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    $iterm disconnect
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $input
+    incr removed
+  }
+  return $removed
+}
+
+# CLOCK SINKS
+# The clock pins of the sequential cells and macros that a net reaches through buffers, inverters and clock gates.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# ARRIVALS
+# Slow-corner arrivals at every register clock pin and tile clock pin, by instance name, from the parasitics of the given kind.
+proc clock_arrivals {parasitics} {
+  estimate_parasitics -$parasitics
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_property $pin arrival_max_rise]
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == nbe_tile" *] -filter "name == clk"] {
+    dict set arrivals [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc sink_mean {arrivals sinks} {
+  set sum 0.0
+  set count 0
+  foreach iterm $sinks {
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
+    if {[dict exists $arrivals $name]} {
+      set sum [expr {$sum + [dict get $arrivals $name]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no timed clock pin among [llength $sinks] sinks"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The tile's own clock tree path from its slow view, the mean of rise and fall.
+proc tile_insertion {corner} {
+  set lib [open build/nbe_tile/views/nbe_tile_$corner.lib]
+  set text [read $lib]
+  close $lib
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> rise fall]} {
+    error "no clock tree path in the tile's $corner view"
+  }
+  return [expr {($rise + $fall) / 2}]
+}
+
+# Taps by kind: tile taps drive tile clock pins, spine taps the trees of one column's registers. The trunk stage names them.
+proc clock_taps {kind} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clock_${kind}_(west|east)_\\d+\$" [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taps]
+}
+
+# Mean arrival at each tap's sinks: the tile clock pins for a tile tap, the register clock pins for a spine tap.
+proc tap_means {arrivals kind} {
+  set means [dict create]
+  foreach tap [clock_taps $kind] {
+    dict set means [$tap getName] [sink_mean $arrivals [clock_sinks [[$tap findITerm Y] getNet]]]
+  }
+  return $means
+}
+
+# The tiles' flops: the mean arrival at the tile clock pins plus the tile's internal clock path.
+proc tile_flop_mean {arrivals} {
+  set sum 0.0
+  set count 0
+  foreach tap [clock_taps tile] {
+    foreach iterm [clock_sinks [[$tap findITerm Y] getNet]] {
+      set sum [expr {$sum + [dict get $arrivals [string map {\\ ""} [[$iterm getInst] getName]]]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count + [tile_insertion slow]}]
+}
+
+# LEAVES
+# A leaf is a clock net that drives register clock pins. Each leaf is listed with its register pins and whether it also drives clock buffers, inverters or gates.
+proc clock_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set sinks {}
+    set inner 0
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        # The tree builder's dummy loads (clkload*) have no output net and count as neither.
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+          incr inner
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list $net $sinks $inner]
+    }
+  }
+  return $leaves
+}
+
+# The pin that a leaf's driver takes its clock on, where delay can go in front of that leaf alone.
+proc leaf_input {net inner} {
+  set driver [net_driver $net]
+  if {$inner || $driver eq "" || [regexp {^clock_(tile|spine|root|trunk|centre|line)_} [$driver getName]]} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$driver findITerm CLK]
+  }
+  if {[string match BUF* $master]} {
+    return [$driver findITerm A]
+  }
+  return ""
+}
+
+# The clock pin of the configuration clock's tree, at the end of the delay chain that the clock tree stage put behind the cfg_clk pin; delay goes in or comes out there.
+proc config_root_pin {} {
+  set net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
+  while {1} {
+    set loads [input_loads $net]
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set load [lindex $loads 0]
+    if {![string match clock_config_delay_* [[$load getInst] getName]]} {
+      return $load
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+}
+
+# BALANCE
+# Tile taps are padded until every tile clock pin is within tolerance of the latest. Each spine tap, and the root of the configuration clock's tree, is padded or loses padding until its latest leaf meets the tiles' flops within tolerance, and each broadcast tap until its latest leaf stands the broadcast lead ahead of them; once no tap moves any more, the early leaves are padded to the tiles' flops too, with the taps left as they stand, since the tree builder balances neither gated against free branches nor one tree against another. Each round measures again before it changes anything.
+proc balance_taps {parasitics tolerance rounds stage leaves} {
+  set step 18.0
+  set inserted 0
+  set removed 0
+  set leaf_count 0
+  set leaf_phase 0
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [clock_arrivals $parasitics]
+    set tiles [tap_means $arrivals tile]
+    set latest [tcl::mathfunc::max {*}[dict values $tiles]]
+    set target [tile_flop_mean $arrivals]
+    set moves 0
+    set leaf_moves 0
+    dict for {tap mean} $tiles {
+      set count [expr {int(floor(($latest - $mean) / $step))}]
+      if {$latest - $mean > $tolerance && $count > 0} {
+        delay_pin [[$block findInst $tap] findITerm A] $count ${tap}_pad_${stage}$round
+        incr inserted $count
+        incr moves
+      }
+    }
+    set roots [lmap tap [clock_taps spine] {list [$tap getName] [[$tap findITerm Y] getNet] [$tap findITerm A] 0}]
+    foreach tap [clock_taps bcast] {
+      lappend roots [list [$tap getName] [[$tap findITerm Y] getNet] [$tap findITerm A] $::broadcast_lead]
+    }
+    lappend roots [list cfg_clk [[$block findBTerm cfg_clk] getNet] [config_root_pin] 0]
+    set earliest inf
+    set latest_leaf -inf
+    foreach root $roots {
+      lassign $root name net pin lead
+      set root_target [expr {$target - $lead}]
+      set means {}
+      foreach leaf [clock_leaves $net] {
+        lassign $leaf leaf_net sinks inner
+        if {[catch {sink_mean $arrivals $sinks} mean]} {
+          # A leaf whose pins the timer does not list as register clock pins is left as it is, and named.
+          if {$round == 0} {
+            puts "balance: leaf [$leaf_net getName] has no timed register pin ([join [lmap iterm $sinks {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]"}}] {, }])"
+          }
+          continue
+        }
+        lappend means [list $mean $leaf_net $inner $sinks]
+      }
+      if {[llength $means] == 0} {
+        error "$name has no timed register leaf"
+      }
+      set leaf_means [lmap entry $means {lindex $entry 0}]
+      set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$leaf_means])}]
+      set latest_leaf [expr {max($latest_leaf, [tcl::mathfunc::max {*}$leaf_means])}]
+      set late [expr {$root_target - [tcl::mathfunc::max {*}$leaf_means]}]
+      set count [expr {int(round(abs($late) / $step))}]
+      if {!$leaf_phase && $pin ne "" && abs($late) > $tolerance && $count > 0} {
+        if {$late > 0} {
+          delay_pin $pin $count ${name}_delay_${stage}$round
+          incr inserted $count
+          incr moves
+          continue
+        } elseif {[set taken [undelay_pin $pin $count]] > 0} {
+          incr removed $taken
+          incr moves
+          continue
+        }
+      }
+      foreach entry [expr {$leaves && $leaf_phase ? $means : {}}] {
+        lassign $entry mean leaf_net inner sinks
+        set early [expr {$root_target - $mean}]
+        set count [expr {int(round(abs($early) / $step))}]
+        if {abs($early) <= $tolerance || $count == 0} continue
+        set input [leaf_input $leaf_net $inner]
+        if {$input eq ""} {
+          # A leaf that also drives clock gates or buffers, or hangs straight on a tap, gets a chain for its registers alone.
+          if {$early > 0} {
+            delay_sinks $leaf_net $sinks $count clock_leaf_${leaf_count}_delay_${stage}$round
+            incr leaf_count
+            incr inserted $count
+            incr leaf_moves
+          }
+          continue
+        }
+        if {$early > 0} {
+          delay_pin $input $count clock_leaf_${leaf_count}_delay_${stage}$round
+          incr leaf_count
+          incr inserted $count
+          incr leaf_moves
+        } elseif {[set taken [undelay_pin $input $count]] > 0} {
+          incr removed $taken
+          incr leaf_moves
+        }
+      }
+    }
+    puts [format "%s balance round %d: tile clock pins %.1f to %.1f ps, tiles' flops %.1f ps, register leaves %.1f to %.1f ps (slow); %d taps and %d leaves changed" \
+      $stage $round [tcl::mathfunc::min {*}[dict values $tiles]] $latest $target $earliest $latest_leaf $moves $leaf_moves]
+    if {$moves + $leaf_moves == 0} {
+      # Taps first, until none moves; then leaves, with the taps left as they stand, so that the two do not chase each other.
+      if {!$leaves || $leaf_phase} break
+      set leaf_phase 1
+      continue
+    }
+    detailed_placement
+  }
+  puts "$stage balance: $inserted delay buffers inserted, $removed removed"
+}
+
+proc report_taps {parasitics stage} {
+  set arrivals [clock_arrivals $parasitics]
+  puts [format "%s: tiles' flops %.1f ps (slow)" $stage [tile_flop_mean $arrivals]]
+  foreach kind {tile spine bcast} {
+    dict for {tap mean} [tap_means $arrivals $kind] {
+      puts [format "  %-22s %7.1f ps" $tap $mean]
+    }
+  }
+}
