@@ -132,7 +132,9 @@ build/nbe_array/9_groute.odb: build/nbe_array/8_cts.odb $(TILE_VIEWS) $(call sta
 build/nbe_array/10_route.odb: build/nbe_array/9_groute.odb $(call stamped,scripts/array_route.tcl)
 	$(call stage,nbe_array,$<,array_route,CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_CORES))
 
-build/nbe_array/11_final.odb: build/nbe_array/10_eco.odb $(call stamped,scripts/final.tcl)
+# The top's ECO stage (array-eco) repaired the routed top on extracted parasitics but then spent 45 minutes in the incremental
+# global router without finishing (run array-eco-1), so the final stage reads the routed database until that step is replaced.
+build/nbe_array/11_final.odb: build/nbe_array/10_route.odb $(call stamped,scripts/final.tcl)
 	$(call stage,nbe_array,$<,final,CORNERS="slow fast")
 
 # The SRAMs have no layout in the kit, so their cells stay empty and the sign-off takes them as black boxes.
@@ -144,11 +146,12 @@ build/nbe_array/final.gds: build/nbe_array/11_final.odb build/nbe_tile/final.gds
 build/nbe_array/11_final.png: build/nbe_array/11_final.odb $(call stamped,scripts/layout_image.py)
 	python3 scripts/layout_image.py build/nbe_array/11_final.def $@ $(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef build/nbe_tile/views/nbe_tile.lef
 
-.PHONY: array-scan array-cts array-groute array-route array-final
+.PHONY: array-scan array-cts array-groute array-route array-eco array-final
 array-scan: build/nbe_array/7_scan.odb
 array-cts: build/nbe_array/8_cts.odb
 array-groute: build/nbe_array/9_groute.odb
 array-route: build/nbe_array/10_route.odb
+array-eco: build/nbe_array/10_eco.odb
 array-final: build/nbe_array/final.gds build/nbe_array/11_final.png
 
 # TILE VIEWS

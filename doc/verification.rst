@@ -311,6 +311,14 @@ proved 2 more equivalent (6.1 minutes for the whole tile check). The top's
 caught 29 of 30 and 19 of 20, where 5 of the caught mutants hung a run
 (12.2 minutes with coverage). Both pass their bars.
 
+After the two RTL changes of the second back-end pass (the tile chain links
+and the broadcast select copies), we ran the top's design, bench, coverage
+and mutant checks again on 2026-12-21: all pass, the mutant check again with
+29 of 30 and 19 of 20 caught (11.9 minutes), and the same two survivors as
+below. The draw took no mutant in the new scan links, which the RTL bench
+cannot see (the tile's RTL ties its scan outputs low); the array scan shift
+simulation on the layout covers them.
+
 Each survivor of the previous runs got a better test, or an argument that no
 input in functional use shows it. We first built the benches with each
 caught mutant written into a copy of the RTL, and the runs named below

@@ -267,3 +267,102 @@ about 315 ps in the first pass: the line nets now also carry the spine taps,
 which legalization moved up to 60 um off the line beside the SRAM row. With
 the tile's 257 ps inside, the far tiles' flops come to about 630 ps, over
 the 595 ps budget.
+
+Routing and ECO
+---------------
+
+array-route-2 routed array-groute-6 on M1 to M7 with 14 threads in 28
+minutes, from 16,161 markers after the first pass to none after the
+eighth, with 1,505,305 um of wire. array-groute-6 read the database of
+array-cts-13; the committed clock stage (array-cts-14) differs from it by
+one leaf's delay chain and gave the same figures after repair.
+
+The ECO stage (array-eco-1) extracted the routed top and read::
+
+    routed slow: setup wns -236.5 tns -21086.0, hold wns 7.6 tns 0.0 ps
+    routed fast: setup wns 180.6 tns 0.0, hold wns -23.8 tns -884.2 ps
+    routed: 1368 pins over the slew limit
+
+It inserted 1,194 buffers on 1,167 nets for slew, resized 2,936 cells for
+setup (805 larger, 2,130 to another threshold voltage), added 492 hold
+buffers, and estimated::
+
+    after repair slow: setup wns -25.2 tns -61.0, hold wns 19.3 tns 0.0 ps
+    after repair fast: setup wns 211.7 tns 0.0, hold wns 15.0 tns 0.0 ps
+
+then had to route the 10,351 nets of the 6,857 changed or moved cells
+again. Its ``global_route -end_incremental`` ran on one thread for 45
+minutes without finishing and was stopped, as the incremental router had
+been on the first pass (array-groute-2 and -3). The final stage therefore
+reads the routed database, unrepaired (array-final-2)::
+
+    final slow: setup wns -236.5 tns -21368.0, hold wns 7.6 tns 0.0 ps
+    final fast: setup wns 85.0 tns 0.0, hold wns -25.0 tns -978.8 ps
+
+The repair itself took seven minutes and brought the estimate to -25.2 ps,
+so the ECO needs another way to route its changes: a fresh global route of
+the whole top, as the global route stage runs it, with the
+changed nets' wires removed, or repair at global route with far fewer
+changes left for the routed database.
+
+Sign-off run and own checks
+---------------------------
+
+The top's whole ``signoff`` run on array-final-2 (signoff_array_3) passed
+lock, size, design, structure, placement, bench, grid, coverage, gatesim,
+parasitics, power, corners, macros, exceptions and mutants; crossings,
+equiv, rtl, constrained, sdc, lvs and ir passed every item of their own and
+failed only on their pending rows, which said they would fail (the tile
+chain links, the GDS fix and the grid fixes closed them). The static drop
+is 1.51% on VDD and 1.47% on VSS against 2%. Still open: slack (setup
+-236.5 ps at SS, broadcast into tile 11; output setup -140.6 ps at
+``scan_out[0]``; hold -22.9 ps at FF on scan links into
+``u_bcast/launch_data``), electrical (1,363 pins over 150 ps at SS, worst
+0.419 ns) and clocks (``u_bcast/side_config[209]`` 59.9 ps from the mean,
+against 47.1 ps; clock-pin slew 249.8 ps at TT at 32 pins, worst on a leaf
+of the configuration clock's tree). drc had written 34 of its 644 windows
+after about 20 minutes and had no result when this pass ended; those 34
+windows hold 24,050 markers, most of them V5.M6.AUX.2 and V4.M5.AUX.2 (a
+via not as wide as its wire); the one looked at, at (213.5, 199.0) um, is
+a 24 x 32 nm V5 in the spine. That count was
+read from the unfinished run's window reports, not from a ``signoff``
+verdict.
+
+Flat timing on array-final-2, with every tile as its routed netlist and
+SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - SS
+     - FF
+   * - insertion delay to any tile flop
+     - 595 ps
+     - 579.1 ps
+     - 386.7 ps
+   * - skew over all tile flops
+     - 100 ps
+     - 98.3 ps
+     - 75.1 ps
+   * - stall setup, worst tile
+     - 0
+     - −31.9 ps
+     - +317.4 ps
+   * - broadcast setup, column 0 / column 5
+     - 0
+     - −182.6 / −267.7 ps
+     - +262.0 / +214.1 ps
+   * - hold over the whole design
+     - 0
+     - +7.6 ps
+     - −23.8 ps (``u_axil/data_full``)
+
+The array scan simulation on array-final-2 passed all eight chains (10,563
+to 10,570 flops, polarities from the chain list), and its cut case failed
+chain 5 only. The array layout check counted 0.4% SLVT (3,806 of 1,035,998
+cells) and no shape above M7; its damaged case failed both items.
+
+.. image:: array_final_2.png
+   :width: 500

@@ -163,8 +163,60 @@ include taps and endcaps where the stage has them.
      - 0
      - 55,830 cells in the top, 1,494,269 um of wire
 
+   * - array-place-4
+     - d18a752
+     - top
+     - detailed placement, tile chain links in the RTL
+     - −95.0
+     - −2,325.7
+     - n/a
+     - n/a
+     - n/a
+     - 72% utilization
+   * - array-place-5
+     - 7be3542
+     - top
+     - detailed placement, broadcast select copies
+     - +6.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 72% utilization
+   * - array-cts-14
+     - 2b33ec8
+     - top
+     - clock tree with column and broadcast taps, repair on placement estimates
+     - −46.3
+     - −906.7
+     - +22.3 at SS, +19.3 at FF
+     - n/a
+     - n/a
+     - 11,782 hold buffers
+   * - array-groute-6
+     - 2b33ec8
+     - top
+     - global route, taps balanced again, no repair
+     - −164.2
+     - −18,470.2
+     - −19.3 at FF
+     - 0
+     - n/a
+     - from array-cts-13 (see record)
+   * - array-route-2
+     - 2b33ec8
+     - top
+     - detailed route
+     - −236.5 (extracted)
+     - −21,086.0
+     - −23.8 at FF
+     - 0
+     - 0
+     - 1,505,305 um of wire
+
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
 (array-place-1), "Tile back end" (tile-route-1 to tile-route-3 and the ECO
 runs), "Array back end" (array-place-2 and -3, array-scan-1, array-cts-1 to
--6, array-groute-1 to -4, array-route-1).
+-6, array-groute-1 to -4, array-route-1; second pass: array-place-4 and -5,
+array-scan-2, array-cts-8 to -14, array-groute-6, array-route-2, array-eco-1).

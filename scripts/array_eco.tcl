@@ -25,7 +25,8 @@ proc slew_violations {} {
   return [regexp -all {\(VIOLATED\)} $text]
 }
 report_corners "routed"
-puts "routed: [slew_violations] pins over the slew limit"
+set slew_misses [slew_violations]
+puts "routed: $slew_misses pins over the slew limit"
 
 # REPAIR ON EXTRACTED PARASITICS
 # As the tile's ECO stage (eco.tcl), with the electrical repair first: the top's long nets across the spine and over the SRAM row are where routed slew can exceed the estimates. The resizer reports every change to the global router, which must be running for it. Every net of a cell that was added, resized or moved loses its wiring and is routed again; a threshold swap keeps the footprint and pins, so its nets keep their wires.
@@ -38,7 +39,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-repair_design -slew_margin 10
+# The electrical repair runs only where routed slew misses: over all nets under the incremental router it had not finished a pass in 18 minutes (array-groute-2).
+if {$slew_misses > 0} {
+  repair_design -slew_margin 10
+}
 repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffer_removal
 repair_timing -hold -hold_margin 15
 detailed_placement
