@@ -313,20 +313,23 @@ lock, size, design, structure, placement, bench, grid, coverage, gatesim,
 parasitics, power, corners, macros, exceptions and mutants; crossings,
 equiv, rtl, constrained, sdc, lvs and ir passed every item of their own and
 failed only on their pending rows, which said they would fail (the tile
-chain links, the GDS fix and the grid fixes closed them). The static drop
-is 1.51% on VDD and 1.47% on VSS against 2%. Still open: slack (setup
+chain links, the GDS fix and the grid fixes closed them). With those rows
+removed, a run of these seven checks alone (signoff_array_recheck) passed
+all seven. The static drop is 1.51% on VDD and 1.47% on VSS against 2%. Still open: slack (setup
 -236.5 ps at SS, broadcast into tile 11; output setup -140.6 ps at
 ``scan_out[0]``; hold -22.9 ps at FF on scan links into
 ``u_bcast/launch_data``), electrical (1,363 pins over 150 ps at SS, worst
 0.419 ns) and clocks (``u_bcast/side_config[209]`` 59.9 ps from the mean,
 against 47.1 ps; clock-pin slew 249.8 ps at TT at 32 pins, worst on a leaf
-of the configuration clock's tree). drc had written 34 of its 644 windows
-after about 20 minutes and had no result when this pass ended; those 34
-windows hold 24,050 markers, most of them V5.M6.AUX.2 and V4.M5.AUX.2 (a
-via not as wide as its wire); the one looked at, at (213.5, 199.0) um, is
-a 24 x 32 nm V5 in the spine. That count was
-read from the unfinished run's window reports, not from a ``signoff``
-verdict.
+of the configuration clock's tree). drc passed (4,269 s): the deck ran on 644 of the die's 3,220 windows, and
+its 193,614 markers lie in 18 rules that stock blocks break too, which it
+does not judge (in the windows counted while the run went on, most were
+V4.M5.AUX.2, V5.M6.AUX.2 and V2.M3.AUX.2, a via not exactly as wide as its
+wire). routing and goals passed too. levels
+failed: the tile's GDS had been written again by the changed GDS script (the
+same shapes, a new file) and the tile's own run has not judged that file.
+record stopped, since no whole run of the top has been made with
+``--record``. The verdict was SIGNOFF FAIL, after 72 minutes on 8 jobs.
 
 Flat timing on array-final-2, with every tile as its routed netlist and
 SPEF:

@@ -11,14 +11,18 @@ force. Forces are bit-exact to the model in `model/`.
 ![array after detailed routing, run array-route-2](runs/array_final_2.png)
 
 The design is **not signed off**. The tile is routed to GDS and its whole
-`signoff` run ends SIGNOFF PASS (26 checks pass, the rest not applicable).
+`signoff` run ends SIGNOFF PASS (26 checks pass, the rest not applicable);
+its GDS file has since been written again by the changed GDS script, with
+the same shapes, and that file has not been judged by a tile run yet.
 The top was rebuilt in a second pass after two RTL changes that reports
 called for (see `doc/spec.rst`, section "RTL freeze"), with a new clock
 structure and grid, and routed to GDS (run array-route-2). Its timing is
 unrepaired, because the ECO stage's repair could not be routed in time
 (run array-eco-1): it misses setup by 236.5 ps at SS, on the broadcast to
-the far east tiles, and hold by 25.0 ps at FF. Its whole `signoff` run
-(signoff_array_3) is described under Status.
+the far east tiles, and hold by 22.9 ps at FF. Its whole `signoff` run
+(signoff_array_3) passed 18 checks, drc among them, and 7 more (lvs and
+ir among them) failed only on pending rows that they had outgrown and passed
+in a run of their own once the rows were removed; the rest is under Status.
 
 ## Targets and results
 
@@ -70,12 +74,13 @@ Closed:
   leaf balance and useful skew for the broadcast, a grid whose straps reach
   every rail, global and detailed routing without overflow or router
   markers, GDS with the tiles merged;
-- in the top's `signoff` run signoff_array_3: lock, size, design,
-  structure, crossings, placement, equiv, bench, grid, coverage, gatesim,
-  parasitics, power, corners, macros, rtl, exceptions, constrained, sdc,
-  mutants, lvs and ir pass (crossings, equiv, rtl, constrained, sdc, lvs and
-  ir failed in signoff_array_2 and failed in this run only on their stale
-  pending rows, since removed);
+- in the top's whole `signoff` run signoff_array_3 (72 minutes on 8
+  jobs): lock, size, design, structure, placement, bench, grid, coverage,
+  gatesim, parasitics, power, corners, macros, exceptions, mutants,
+  routing, drc and goals pass; crossings, equiv, rtl, constrained, sdc, lvs
+  and ir, which failed in signoff_array_2, passed every item of their own
+  and failed only on their stale pending rows; with the rows removed, a run
+  of those seven checks (signoff_array_recheck) passes all seven;
 - own checks, each seen to fail on its bad input: floorplan check, scan
   shift simulation through every chain at both levels (passing on the
   routed top), tile insertion delay, skew, SLVT share and layers, the top's
@@ -97,8 +102,12 @@ Open (each in `signoff/pending`):
   clock-pin slew up to 249.8 ps at TT at 32 pins (`nbe_array:clocks:*`);
 - flat timing: stall setup −31.9 ps and broadcast setup −267.7 ps at SS,
   hold −23.8 ps at FF (`flat_timing`);
-- the top's whole `signoff` run (signoff_array_3) had not finished drc when
-  this pass ended (`array_signoff`; its drc runs 644 windows);
+- signoff_array_3's verdict is SIGNOFF FAIL: besides the open items above
+  and the stale rows, `levels` fails because the tile's GDS was written
+  again by the changed GDS script (same shapes, new file) and the tile's own
+  run has not judged it, and `record` stops because no whole run of the top
+  has been made with `--record` (`nbe_array:levels:*`,
+  `nbe_array:record:*`);
 - `make signoff` has not been run whole from a clean checkout;
 - the tile's skew is 59.3 ps against its 60 ps budget, and its 10,376 hold
   buffers (13% of its cells) sit mostly on scan links;
