@@ -327,7 +327,9 @@ does not judge (in the windows counted while the run went on, most were
 V4.M5.AUX.2, V5.M6.AUX.2 and V2.M3.AUX.2, a via not exactly as wide as its
 wire). routing and goals passed too. levels
 failed: the tile's GDS had been written again by the changed GDS script (the
-same shapes, a new file) and the tile's own run has not judged that file.
+same shapes, a new file) and no tile run had judged that file; the tile's
+whole run signoff_tile_4 then passed on it (27 checks, the same figures as
+tile-eco-5), and a levels-only run of the top passed.
 record stopped, since no whole run of the top has been made with
 ``--record``. The verdict was SIGNOFF FAIL, after 72 minutes on 8 jobs.
 

@@ -11,9 +11,9 @@ force. Forces are bit-exact to the model in `model/`.
 ![array after detailed routing, run array-route-2](runs/array_final_2.png)
 
 The design is **not signed off**. The tile is routed to GDS and its whole
-`signoff` run ends SIGNOFF PASS (26 checks pass, the rest not applicable);
-its GDS file has since been written again by the changed GDS script, with
-the same shapes, and that file has not been judged by a tile run yet.
+`signoff` run ends SIGNOFF PASS (27 checks pass, the rest not applicable;
+run signoff_tile_4 on the GDS file that the changed GDS script wrote again,
+with the same shapes).
 The top was rebuilt in a second pass after two RTL changes that reports
 called for (see `doc/spec.rst`, section "RTL freeze"), with a new clock
 structure and grid, and routed to GDS (run array-route-2). Its timing is
@@ -103,11 +103,12 @@ Open (each in `signoff/pending`):
 - flat timing: stall setup −31.9 ps and broadcast setup −267.7 ps at SS,
   hold −23.8 ps at FF (`flat_timing`);
 - signoff_array_3's verdict is SIGNOFF FAIL: besides the open items above
-  and the stale rows, `levels` fails because the tile's GDS was written
-  again by the changed GDS script (same shapes, new file) and the tile's own
-  run has not judged it, and `record` stops because no whole run of the top
-  has been made with `--record` (`nbe_array:levels:*`,
-  `nbe_array:record:*`);
+  and the stale rows, `levels` failed because the tile's GDS had been
+  written again by the changed GDS script (same shapes, new file) and no
+  tile run had judged it (the tile's run signoff_tile_4 then passed on it,
+  and a levels-only run of the top passes), and `record` stops because no
+  whole run of the top has been made with `--record`
+  (`nbe_array:record:*`);
 - `make signoff` has not been run whole from a clean checkout;
 - the tile's skew is 59.3 ps against its 60 ps budget, and its 10,376 hold
   buffers (13% of its cells) sit mostly on scan links;
