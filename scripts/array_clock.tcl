@@ -313,7 +313,8 @@ proc steps {offset step} {
 
 # BALANCE
 # Tile taps are padded until every tile clock pin is within tolerance of the latest. Each spine tap, and the root of the configuration clock's tree, is padded or loses padding until its latest leaf meets the tiles' flops within tolerance, and each lead tap until its latest leaf stands the register lead ahead of them; once no tap moves any more, the early leaves are padded to the tiles' flops too, with the taps left as they stand, since the tree builder balances neither gated against free branches nor one tree against another. Each round measures again before it changes anything.
-proc balance_taps {parasitics tolerance rounds stage leaves} {
+# A tile tap later than tile_ceiling (ps) is not followed: the others are padded only to the latest tap below it, and the late ones are named. The global route stage sets the ceiling a margin above the clock tree stage's latest tile clock pin, since a tap that the router made late is a routing fault to mend, not a target: followed, one detoured line put every tile's flops 318 ps later (array-groute-7).
+proc balance_taps {parasitics tolerance rounds stage leaves {tile_ceiling inf}} {
   set step 18.0
   set inserted 0
   set removed 0
@@ -323,7 +324,16 @@ proc balance_taps {parasitics tolerance rounds stage leaves} {
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [clock_arrivals $parasitics]
     set tiles [tap_means $arrivals tile]
-    set latest [tcl::mathfunc::max {*}[dict values $tiles]]
+    set followed [lmap mean [dict values $tiles] {expr {$mean <= $tile_ceiling ? $mean : [continue]}}]
+    if {[llength $followed] == 0} {
+      error [format "%s balance: every tile tap is later than the ceiling of %.1f ps" $stage $tile_ceiling]
+    }
+    set latest [tcl::mathfunc::max {*}$followed]
+    dict for {tap mean} $tiles {
+      if {$mean > $tile_ceiling} {
+        puts [format "%s balance round %d: %s at %.1f ps is over the ceiling of %.1f ps and is not followed" $stage $round $tap $mean $tile_ceiling]
+      }
+    }
     set target [tile_flop_mean $arrivals]
     set moves 0
     set leaf_moves 0

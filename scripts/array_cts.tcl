@@ -132,6 +132,51 @@ puts "clock gates: $split copies for columns and parts of at most $gate_loads re
 set trunk_net [clock_buffer clock_root BUFx16f_ASAP7_75t_L $clock_net $trunk_x [$port_box yMax]]
 set trunk_net [clock_buffer clock_trunk BUFx16f_ASAP7_75t_L $trunk_net $trunk_x [expr {$spine_centre / 2}]]
 set centre_net [clock_buffer clock_centre BUFx16f_ASAP7_75t_L $trunk_net $trunk_x $spine_centre]
+
+# LINE OVER THE SRAM ROW
+# The SRAM row stands across the spine centre in the west half, and over it M6 is the only horizontal layer, which the slot data, the broadcast into columns 0 and 1 and their forces also take. There the line was moved off by the global router: the line net from column 1 to column 0 got 581 um of guides for 124 um, and those columns' tile taps read 540 and 710 ps against 380 to 387 ps at the others (array-groute-7). A column whose way from the trunk crosses an SRAM at the spine centre therefore has its line repeater and its spine tap in the middle of the channel between the SRAM row and the north bank, where M4 and M6 are both free of macros.
+set ram_boxes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "nbe_tile" ? [$inst getBBox] : [continue]}
+}]
+set ram_top [tcl::mathfunc::max {*}[lmap box $ram_boxes {$box yMax}]]
+set strip_y [expr {($ram_top + $spine_top) / 2}]
+proc line_y {x} {
+  global ram_boxes trunk_x spine_centre strip_y
+  foreach box $ram_boxes {
+    if {[$box yMin] < $spine_centre && [$box yMax] > $spine_centre && [$box xMax] > min($x, $trunk_x) && [$box xMin] < max($x, $trunk_x)} {
+      return $strip_y
+    }
+  }
+  return $spine_centre
+}
+# A tile tap stands at the spine centre, the same wire length from its north and its south tile clock pin. Placed in the north channel instead, it clocked the south tiles of columns 0 and 1 48 ps after the north ones (array-cts-17). Where an SRAM covers the column's clock pin at the centre, the tap goes to the nearest point of the nearest free stretch of the centre line: a channel between SRAMs, or past the row's end. Free stretches keep the SRAMs' placement halo and a micron for the buffer.
+set core [$block getCoreArea]
+set free [list [list [$core xMin] [$core xMax]]]
+set keep [ord::microns_to_dbu [expr {$ram_halo + 1.0}]]
+foreach box $ram_boxes {
+  if {[$box yMin] >= $spine_centre || [$box yMax] <= $spine_centre} continue
+  set free [concat {*}[lmap stretch $free {
+    lassign $stretch from to
+    set parts {}
+    if {[$box xMin] - $keep > $from} { lappend parts [list $from [expr {min($to, [$box xMin] - $keep)}]] }
+    if {[$box xMax] + $keep < $to} { lappend parts [list [expr {max($from, [$box xMax] + $keep)}] $to] }
+    if {[$box xMax] + $keep <= $from || [$box xMin] - $keep >= $to} { set parts [list $stretch] }
+    set parts
+  }]]
+}
+proc tap_x {x} {
+  global free
+  set best ""
+  foreach stretch $free {
+    lassign $stretch from to
+    if {$to <= $from} continue
+    set point [expr {min(max($x, $from), $to)}]
+    if {$best eq "" || abs($point - $x) < abs($best - $x)} {
+      set best $point
+    }
+  }
+  return $best
+}
 set spine_nets [dict create]
 set line_nets [dict create]
 foreach side {west east} {
@@ -140,15 +185,23 @@ foreach side {west east} {
   set index 0
   foreach distance $side_columns {
     set x [expr {$side eq "west" ? $trunk_x - $distance : $trunk_x + $distance}]
-    if {$index > 0} {
-      set line_net [clock_buffer clock_line_${side}_$index BUFx16f_ASAP7_75t_L $line_net $x $spine_centre]
+    set y [line_y $x]
+    if {$y != $spine_centre} {
+      puts [format "clock line: column at x %.1f um crosses the SRAM row, its line repeater and spine tap stand at y %.1f um" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
-    set tap_net [clock_buffer clock_tile_${side}_$index BUFx12f_ASAP7_75t_L $line_net $x $spine_centre]
+    if {$index > 0} {
+      set line_net [clock_buffer clock_line_${side}_$index BUFx16f_ASAP7_75t_L $line_net $x $y]
+    }
+    set tap_x [tap_x $x]
+    if {$tap_x != $x} {
+      puts [format "clock line: the tile tap of the column at x %.1f um stands at x %.1f um, off the SRAMs" [ord::dbu_to_microns $x] [ord::dbu_to_microns $tap_x]]
+    }
+    set tap_net [clock_buffer clock_tile_${side}_$index BUFx12f_ASAP7_75t_L $line_net $tap_x $spine_centre]
     foreach iterm [dict get $columns [lindex $column_xs [nearest_column $x]]] {
       $iterm disconnect
       $iterm connect $tap_net
     }
-    dict set spine_nets [nearest_column $x] [clock_buffer clock_spine_${side}_$index BUFx16f_ASAP7_75t_L $line_net $x $spine_centre]
+    dict set spine_nets [nearest_column $x] [clock_buffer clock_spine_${side}_$index BUFx16f_ASAP7_75t_L $line_net $x $y]
     dict set line_nets [nearest_column $x] [list $line_net $side $index $x]
     incr index
   }

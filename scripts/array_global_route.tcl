@@ -14,12 +14,19 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.05
 
+# The clock tree stage's latest tile clock pin, on placement estimates: the balance below follows no tile tap more than
+# tile_margin over it (array_clock.tcl, balance_taps).
+set_wire_rc -clock -layer M5
+source scripts/array_clock.tcl
+set tile_margin 25.0
+set tile_ceiling [expr {[tcl::mathfunc::max {*}[dict values [tap_means [clock_arrivals placement] tile]]] + $tile_margin}]
+puts [format "tile taps: ceiling %.1f ps (slow), the clock tree stage's latest plus %.1f ps" $tile_ceiling $tile_margin]
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_report_file $reports/9_groute_congestion.rpt -verbose
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
-source scripts/array_clock.tcl
 
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -51,7 +58,7 @@ dict for {tap mean} $tiles {
     lappend unpadded $mean
   }
 }
-set latest [tcl::mathfunc::max {*}$unpadded]
+set latest [expr {min([tcl::mathfunc::max {*}$unpadded], $tile_ceiling)}]
 set taken 0
 dict for {tap mean} $tiles {
   if {$mean > $latest + 8} {
@@ -60,7 +67,7 @@ dict for {tap mean} $tiles {
 }
 puts [format "tile taps: latest without padding %.1f ps, %d padding buffers taken out" $latest $taken]
 detailed_placement
-balance_taps global_routing 8 4 groute 0
+balance_taps global_routing 8 4 groute 0 $tile_ceiling
 global_route -end_incremental -congestion_report_file $reports/9_groute_balance_congestion.rpt
 global_connect
 estimate_parasitics -global_routing
