@@ -1,8 +1,8 @@
 # Procedures shared by the array's clock tree stage and its global route stage, which balances the tree again on routed estimates.
 
 # LEAD REGISTERS
-# The stall register drives every clock-gate enable at both levels within one cycle, and a tile's gates are clocked about 120 ps ahead of its flops. It is clocked this far ahead of the tiles' flops (ps, slow corner) from a tap of its own (see the clock tree stage): clocked with the spine's flops, it missed setup at the tiles' gates by 31.9 ps and at SRAM address pins by 46.4 ps, while its own input had 265.6 ps to spare (flat timing on array-route-2 and run signoff_array_3). With 150 ps it still missed setup by 99.8 ps at the launch-register gates of columns 4 and 5, 340 um east of it, which the spine clocks about 180 ps ahead of the tiles' flops (array-groute-10), so it now leads by 250 ps.
-set ::register_lead 250
+# The stall register drives every clock-gate enable at both levels within one cycle, and a tile's gates are clocked about 120 ps ahead of its flops. It is clocked this far ahead of the tiles' flops (ps, slow corner) from a tap of its own (see the clock tree stage): clocked with the spine's flops, it missed setup at the tiles' gates by 31.9 ps and at SRAM address pins by 46.4 ps, while its own input had 265.6 ps to spare (flat timing on array-route-2 and run signoff_array_3).
+set ::register_lead 150
 set ::lead_registers {u_ctrl/stall$_*}
 proc lead_register {name} {
   foreach pattern $::lead_registers {

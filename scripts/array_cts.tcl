@@ -177,8 +177,6 @@ proc tap_x {x} {
   }
   return $best
 }
-# Each tile tap drives two tile clock pins of 10.3 fF and their wires across the spine. As BUFx12f it gave them 104 ps of slew at SS on placement estimates, and 216 ps in column 1, whose tap stands 35 um off its pins (array-cts-19).
-set tile_tap_master BUFx24_ASAP7_75t_L
 set spine_nets [dict create]
 set line_nets [dict create]
 foreach side {west east} {
@@ -198,7 +196,7 @@ foreach side {west east} {
     if {$tap_x != $x} {
       puts [format "clock line: the tile tap of the column at x %.1f um stands at x %.1f um, off the SRAMs" [ord::dbu_to_microns $x] [ord::dbu_to_microns $tap_x]]
     }
-    set tap_net [clock_buffer clock_tile_${side}_$index $tile_tap_master $line_net $tap_x $spine_centre]
+    set tap_net [clock_buffer clock_tile_${side}_$index BUFx12f_ASAP7_75t_L $line_net $tap_x $spine_centre]
     foreach iterm [dict get $columns [lindex $column_xs [nearest_column $x]]] {
       $iterm disconnect
       $iterm connect $tap_net
@@ -410,12 +408,10 @@ report_corners "after tree"
 
 # TIMING REPAIR
 # Setup repair may take buffers out (it removed 800 in array-cts-6), which left broadcast nets of 400 um unbuffered and slews up to 1.25 ns; buffer removal is off, and the electrical repair runs again after it. Routed, the top of array-cts-13 had 1,363 pins over the 150 ps limit, up to 419 ps (run signoff_array_3), against none on these estimates, so the electrical repair keeps a margin of 20% of the limit.
-# Hold is repaired with a margin (ps): at the global route stage the worst fast-corner hold fell from +18.6 to +1.1 ps with a margin of 20 (array-cts-19, array-groute-10).
-set hold_margin 35
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_design -slew_margin 20
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 20
 # The hold repair can stop early: in a trial on the placed top (views of the tile's clock tree stage) its first call ended
 # after 2,679 buffers at -122.4 ps (RSZ-0064), on scan links from registers whose setup slack is small, and a second call on
 # the saved database took both corners to +20 ps with 5,792 more. It is called again while either corner still misses.
@@ -424,7 +420,7 @@ proc worst_hold {} {
 }
 for {set pass 2} {$pass <= 3 && [worst_hold] < 0} {incr pass} {
   puts [format "hold repair call %d, worst hold %.1f ps" $pass [worst_hold]]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin 20
 }
 detailed_placement
 check_placement -verbose
