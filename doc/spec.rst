@@ -89,11 +89,15 @@ Changes after the freeze:
   kept apart by ``(* keep *)``; the cycle behaviour is unchanged. The bench
   (12 runs, latency 42 cycles) and coverage pass on the changed RTL.
 
-The die that the frozen RTL gives is 694.656 x 457.056 um (317,497 um\ :sup:`2`,
-1.52:1): two banks of six tiles of 103.68 x 164.16 um at 58% utilization,
-channels of 10.368 um between tiles, the 108 um spine with 12.096 um
-channels beside the SRAM row, and a margin of 10.368 um (runs array-place-3
-and tile-place-2).
+The die that the frozen RTL gives was first 694.656 x 457.056 um
+(317,497 um\ :sup:`2`, 1.52:1): two banks of six tiles of 103.68 x 164.16 um
+at 58% utilization, channels of 10.368 um between tiles, the 108 um spine
+with 12 um channels beside the SRAM row, and a margin of 10.368 um (runs
+array-place-3 and tile-place-2). The floorplan, not the RTL, changed after
+that: the spine is now 129.6 um tall, since the top's global route
+overflowed beside and over the SRAM row with the 108 um spine (section
+"Floorplan"), and the die is 694.656 x 478.656 um (332,501 um\ :sup:`2`,
+1.45:1; run array-place-7), with the same tile.
 
 Clocks and modes
 ----------------
@@ -222,15 +226,24 @@ so data flows along the spine. The seven SRAMs stand in one row in the west
 half of the spine, their pin edges (M4) facing shared channels in pairs. The
 stall register sits near the spine centre; the broadcast launch register has
 one copy in each column, beside that column's two tiles.
-Tile pins over the SRAM row are reached on M5 to M7 through 12 um channels
+Tile pins over the SRAM row are reached on M5 to M7 through the channels
 beside the row, and the spine's straps line up with the tiles' so that no pin
-track is blocked.
+track is blocked. The channels beside the row were 12 um at first (a 108 um
+spine). Over the row only M6 runs west to east, and the slot data, the
+broadcast into columns 0 and 1 and those tiles' forces also run there:
+after three congestion iterations the global route overflowed by 1,003
+edges, nearly all at x 120 to 180 um beside and over the row
+(array-groute-8). With 22.8 um channels (a 129.6 um spine) it overflowed by
+10 (array-groute-9). The outline then comes to 1.45:1; the tile's width is
+still the one that brings the array nearest 1.5:1, so the tile did not
+change.
 
 The tile routes M1 to M5 and the top M1 to M7, so the top crosses the tiles
 on M6 and M7. Tile pins alternate on M3 and M5 along the spine-facing edge,
 in the order of the data flow.
 
-With 12 tiles the geometry is as follows (run array-place-1).
+With 12 tiles the geometry is as follows (runs array-place-1 and
+array-place-7).
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +255,14 @@ With 12 tiles the geometry is as follows (run array-place-1).
        core filled
    * - channel between tiles
      - 10.368 um
-   * - channel beside the SRAM row
+   * - spine
+     - 129.6 um: the 84 um SRAM row and a channel of 22.8 um on each side
+   * - channel between SRAM pairs
      - 12.096 um
    * - die margin
      - 10.368 um
    * - die
-     - 694.7 x 457.1 um, 1.52:1
+     - 694.7 x 478.7 um, 1.45:1
 
 The tile's 732 signal pins all lie on its south edge, alternating M3 and M5,
 with ``bc_data`` in field order from west to east, each ``pf_data`` bit next
@@ -265,7 +280,14 @@ way. From the centre a line runs along the spine to each side, with a
 repeater at every column but the nearest. Each column has taps on its line:
 a tile tap that drives its north and its south tile clock pin, a spine tap
 that roots the tree of the spine registers nearest that column, and, in the
-stall register's column, a lead tap for that register. A clock gate
+stall register's column, a lead tap for that register. Where the line would
+cross the SRAM row at the spine centre (columns 0 and 1), the column's
+repeater and spine tap stand in the middle of the channel north of the row,
+and its tile tap at the spine centre in the nearest stretch free of SRAMs,
+the same wire length from the north and the south tile clock pin: at the
+centre over the row the global router moved the line off M6 (581 um of
+guides for 124 um, array-groute-7), and with the tile tap in the channel
+the south tiles were clocked 48 ps after the north ones (array-cts-17). A clock gate
 whose registers lie under several columns is copied, one copy for each
 column's group, so that no gated tree spans more than one column.
 ``cfg_clk`` gets a tree of its own from its pin. After the trees are built,
@@ -294,7 +316,10 @@ in the second pass, but their gated trees left them clocked 130 ps after
 the tiles' flops instead, and the broadcast is now launched from one copy
 a column. The clock tree stage balances on placement
 estimates; the global route stage balances the taps again on routed
-estimates, padding early taps and taking padding out of late ones. The SRAM
+estimates, padding early taps and taking padding out of late ones. It
+follows no tile tap more than 25 ps later than the clock tree stage's latest:
+a tap made late by routing is a fault to mend, and followed, one detoured
+line put every tile's flops 318 ps later (array-groute-7). The SRAM
 clock pins are taken off the clock before the trees are built and driven
 afterwards by a buffer of their own on the leaf of the nearest spine flop.
 
@@ -302,8 +327,15 @@ The budget is 595 ps from the ``clk`` pin to any tile flop and 100 ps of
 skew over all tile flops. Inside the tile we budget 300 ps of insertion
 delay and 60 ps of skew, which leaves about 300 ps for the trunk and 40 ps
 between the column taps. Run array-cts-5 estimated the tile clock pins at
-320 to 329 ps at SS from placement parasitics, so the tiles' flops come to
-about 570 ps.
+320 to 329 ps at SS from placement parasitics, so the tiles' flops came to
+about 570 ps. The line of repeaters does not meet that budget as built now:
+with the taller spine and the west line in the channel, the clock tree stage
+estimates the tile clock pins at 439.5 to 454.9 ps and the tiles' flops at
+697.7 ps (array-cts-19), since every tile tap is padded to the latest, that
+of column 0 after 224 um of unbuffered wire from the centre to column 1's
+repeater (114 ps) and two more repeaters. Meeting 595 ps needs a trunk
+balanced by wire length, on M6 and M7 with wide wires, in place of the
+padded line; this is open.
 
 Power
 -----

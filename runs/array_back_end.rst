@@ -509,3 +509,77 @@ mean at FF) and electrical (2,418 pins over 150 ps at SS, worst 1.574 ns)
 failed on their pending rows; ir failed at 2.48% on VDD at the column 1
 tile tap, a row written after the run had read the list. The verdict was
 SIGNOFF FAIL. record wrote the top's 22 figures to ``runs/signoff.csv``.
+
+Fourth pass
+===========
+
+Runs array-cts-17 to -21, array-groute-8 to -11, array-place-7,
+array-scan-4, array-route-4 and array-final-4, on the build of the third
+pass (the same tile, tile-eco-6). The RTL is unchanged.
+
+West clock line in the channel (108 um spine)
+---------------------------------------------
+
+array-cts-17 moved the repeaters and taps of the two columns whose line
+crosses the SRAM row (columns 0 and 1) into the middle of the channel north
+of the row. The tile taps there clocked the south tiles of those columns
+48 ps after the north ones on placement estimates (tile clock pins 431.7 and
+434.9 ps against 383.8 and 386.7 ps), since the south pin lies across the
+row. array-cts-18 keeps the repeaters and spine taps in the channel and
+puts each tile tap at the spine centre, at the nearest point free of SRAMs
+(column 0 at its pin, column 1 35 um west of it, in the channel between
+banks 2 and 3). After repair it read setup -48.7 ps at SS and hold +19.3 ps
+at FF, with 10,795 hold buffers.
+
+A global route of array-cts-18 stopped after three congestion iterations
+(array-groute-8, 3 minutes of routing after 20 of pin access) kept the line
+on its tracks (``clock_line_west_1_net`` 48 um of guides) and the tile taps
+at 400.3 to 416.2 ps, but overflowed by 1,003 edges (M6 435, M4 377, M2
+185), as the third pass had (968): the channels beside the SRAM row are the
+only place west of x 250 um where M2 and M4 run west to east, and over the
+row only M6 does.
+
+Taller spine
+------------
+
+The spine was raised from 108 to 129.6 um (channels beside the row from 12
+to 22.8 um), which gives a die of 694.656 x 478.656 um (1.45:1). The tile's
+floorplan stage, run again with the new setting, wrote a database
+byte-identical to the one of tile-eco-6 (its width is still the one that
+brings the array nearest 1.5:1), so the tile was not rebuilt; its build
+targets were marked up to date with ``make -t``. The top was placed again
+(array-place-7: setup -92.9 ps at SS, 225,353 um\ :sup:`2`, 69%), stitched
+(array-scan-4: 8 chains of 11,071 to 11,078 flops) and given the clock tree
+of array-cts-18 (array-cts-19: setup -82.9 ps at SS, hold +18.6 ps at FF,
+4,753 hold buffers, tiles' flops at 697.7 ps). Its three-iteration global
+route (array-groute-9) overflowed by 10 edges. The global route stage
+(array-groute-10) then ended without overflow in 2 minutes 53 seconds of
+routing, with the tile taps at 424.7 to 460.4 ps before the balance and
+442.7 to 460.4 ps after it, and read::
+
+    after balance slow: setup wns -99.8 tns -6628.9, hold wns 19.8 tns 0.0 ps
+    after balance fast: setup wns 188.8 tns 0.0, hold wns 1.1 tns 0.0 ps
+
+The worst setup paths ran from the stall register to the launch-register
+gates of columns 4 and 5, 340 um east of it: 950 ps from the register's
+clock pin through a chain of long-wire buffers, against a lead of 150 ps.
+The fast-corner hold margin had fallen from +18.6 to +1.1 ps.
+
+array-cts-20 led the stall register by 250 ps, drove the tile taps with
+BUFx24 (the BUFx12f taps gave the tile clock pins 104 ps of slew at SS, and
+216 ps in column 1) and repaired hold with a margin of 35 ps. It read
+setup -130.2 ps at SS after repair, worse than array-cts-19, on the
+atom-load ports (``ld_data`` into ``u_atom_store/load_word``): their capture
+registers were clocked 95 ps ahead of the port budgets' reference register
+at SS (595.6 against 690.0 ps) and 68 ps after it at FF (456.6 against
+388.2 ps), and the port paths carried ten hold buffers. The reference
+register hangs behind twelve BUFx4f delay buffers at its spine tap, the
+load registers behind a wire-heavy west line, and the two scale differently
+between the corners. The west line carried long-wire buffers of the tree
+builder's own clock-net repair (two of them SLVT), inserted before the
+balance in this run and in array-cts-19 alike. array-cts-21 set every clock
+net dont_touch during the repairs and gave the same figures to the tenth of
+a picosecond, so the repairs had not touched the clock. The global route of
+array-cts-20 (array-groute-11) had not ended after nine congestion
+iterations and was stopped. The changes of array-cts-20 were taken back, and
+the top went on from array-cts-19 and array-groute-10.

@@ -284,6 +284,97 @@ include taps and endcaps where the stage has them.
      - 0
      - 1,057,722 cells over the array, 79,422 in the top
 
+   * - array-cts-17
+     - before 581c4b6 (trial, taps in the north channel)
+     - top
+     - clock tree, 108 um spine, west line and taps north of the SRAM row
+     - −48.6
+     - −385.5
+     - +18.5 at FF
+     - n/a
+     - n/a
+     - south tiles of columns 0 and 1 clocked 48 ps after the north ones
+   * - array-cts-18
+     - 581c4b6
+     - top
+     - clock tree, 108 um spine, tile taps at the centre off the SRAMs
+     - −48.7
+     - −600.3
+     - +19.3 at FF
+     - n/a
+     - n/a
+     - 227,878 um\ :sup:`2`, 10,795 hold buffers
+   * - array-groute-8
+     - 581c4b6
+     - top
+     - global route of array-cts-18, three congestion iterations (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 1,003
+     - n/a
+     - tile taps 400.3 to 416.2 ps, west line on its tracks
+   * - array-place-7
+     - 581c4b6
+     - top
+     - detailed placement, 129.6 um spine
+     - −92.9
+     - −334.4
+     - n/a
+     - n/a
+     - n/a
+     - 225,353 um\ :sup:`2`, 69%, die 694.7 x 478.7 um
+   * - array-cts-19
+     - 581c4b6
+     - top
+     - scan chains (array-scan-4), clock tree, repair
+     - −82.9
+     - −2,285.2
+     - +18.6 at FF
+     - n/a
+     - n/a
+     - 228,024 um\ :sup:`2`, 4,753 hold buffers, tiles' flops 697.7 ps
+   * - array-groute-9
+     - 581c4b6
+     - top
+     - global route of array-cts-19, three congestion iterations (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 10
+     - n/a
+     - tile taps 424.7 to 460.4 ps
+   * - array-groute-10
+     - 581c4b6
+     - top
+     - global route stage, balance with the tap ceiling
+     - −99.8
+     - −6,628.9
+     - +1.1 at FF
+     - 0
+     - n/a
+     - 2 min 53 s of routing; tiles' flops 704.1 ps
+   * - array-cts-20
+     - 7919646 (taken back in 40db674)
+     - top
+     - clock tree, stall lead 250 ps, BUFx24 tile taps, hold margin 35 ps
+     - −130.2
+     - −9,304.0
+     - +32.8 at FF
+     - n/a
+     - n/a
+     - its global route (array-groute-11) stopped after nine congestion iterations
+   * - array-cts-21
+     - 7919646 and clock nets dont_touch during repair (not committed)
+     - top
+     - clock tree, as array-cts-20
+     - −130.2
+     - −9,304.0
+     - +32.8 at FF
+     - n/a
+     - n/a
+     - the same figures: the repairs had not touched the clock
+
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
 (array-place-1), "Tile back end" (tile-route-1 to tile-route-3 and the ECO
@@ -291,4 +382,6 @@ runs), "Array back end" (array-place-2 and -3, array-scan-1, array-cts-1 to
 -6, array-groute-1 to -4, array-route-1; second pass: array-place-4 and -5,
 array-scan-2, array-cts-8 to -14, array-groute-6, array-route-2, array-eco-1;
 third pass: tile-eco-6, array-place-6, array-scan-3, array-cts-15 and -16,
-array-groute-7, array-route-3, array-final-3).
+array-groute-7, array-route-3, array-final-3; fourth pass: array-cts-17 to
+-21, array-groute-8 to -11, array-place-7, array-scan-4, array-route-4,
+array-final-4).
