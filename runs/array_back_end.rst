@@ -583,3 +583,46 @@ a picosecond, so the repairs had not touched the clock. The global route of
 array-cts-20 (array-groute-11) had not ended after nine congestion
 iterations and was stopped. The changes of array-cts-20 were taken back, and
 the top went on from array-cts-19 and array-groute-10.
+
+Detailed route and final stage
+------------------------------
+
+array-route-4 routed array-groute-10 on M1 to M7 with 14 threads in 57
+minutes, from 23,749 markers after the first iteration to none, with
+1,647,940 um of wire (1,700,892 in array-route-3) and 796,854 vias. The
+final stage (array-final-4), extracting on its own, read::
+
+    final slow: setup wns -251.8 tns -10284.6, hold wns -42.8 tns -617.0 ps
+    final fast: setup wns 7.3 tns 0.0, hold wns -37.0 tns -358.1 ps
+
+The worst setup paths end at ``scan_out[4]`` to ``[6]``, ``[2]`` and
+``[1]`` against their functional-mode budget: the chain ends lie far from
+their ports and their nets reach 433 ps of slew, 362 pins in all are over
+the 150 ps limit at SS (broadcast nets in ``u_bcast`` at about 230 ps, scan
+enables of the force-output clock gates at 221 ps). The worst hold at FF is
+``u_id_in/id_ready`` (-16.8 ps in the clk group) and at SS a scan link in
+the configuration clock's registers (-42.8 ps). Nothing repairs the top
+after the clock tree stage until the ECO stage runs. The picture shows far
+fewer signals over the west tiles than array-final-3.
+
+.. image:: array_final_4.png
+   :width: 500
+
+Own checks
+----------
+
+On array-final-4 the array layout check counted 0.4% SLVT (4,175 of
+1,059,699 cells; 695 of the top's 81,399) and no shape above M7, and its
+damaged case failed both items; the array scan simulation passed all eight
+chains (11,071 to 11,078 flops) and its broken case failed chain 5 only.
+Flat timing, with every tile as its routed netlist and SPEF, read::
+
+    slow: insertion delay 625.0 ps, skew 112.9 ps, stall setup +3.0 ps,
+          broadcast setup -44.5 ps (column 0) and +86.6 ps (column 5),
+          setup -260.7 ps (scan_out[4]), hold -42.8 ps
+    fast: insertion delay 417.3 ps, skew 80.7 ps, stall hold +125.7 ps,
+          broadcast hold +49.6 ps, setup -1.7 ps, hold -34.9 ps
+
+against 894.6 ps, 108.4 ps, -152.5 ps and -267.4 ps at SS on array-final-3.
+The skew runs from the flops of tile 10 (512.2 ps) to those of tile 4
+(625.0 ps).

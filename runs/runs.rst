@@ -375,6 +375,27 @@ include taps and endcaps where the stage has them.
      - n/a
      - the same figures: the repairs had not touched the clock
 
+   * - array-route-4
+     - 40db674 (the top of array-groute-10)
+     - top
+     - detailed route, 14 threads, 57 minutes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 1,647,940 um of wire, 796,854 vias
+   * - array-final-4
+     - 0ef5cea
+     - top
+     - final stage on the routed top (no ECO), GDS
+     - −251.8 (own extraction)
+     - −10,284.6
+     - −37.0 at FF
+     - 0
+     - 0
+     - 1,059,699 cells over the array, 81,399 in the top
+
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
 (array-place-1), "Tile back end" (tile-route-1 to tile-route-3 and the ECO

@@ -8,59 +8,57 @@ store to all tiles, each tile evaluates one pair against its stationary atom
 pairs, NBFIX, exclusions), and an adder tree reduces the streamed atom's
 force. Forces are bit-exact to the model in `model/`.
 
-![array after detailed routing, run array-final-3](runs/array_final_3.png)
+![array after detailed routing, run array-final-4](runs/array_final_4.png)
 
 The design is **not signed off**. The tile is routed to GDS and its whole
 `signoff` run ends SIGNOFF PASS (signoff_tile_5: 26 checks pass, the rest
-not applicable). On a new machine the tile was rebuilt from its RTL with the
-same figures as before (run tile-eco-6).
-The top was rebuilt in a third pass after the RTL change that copies the
-broadcast launch register per column of tiles (see `doc/spec.rst`, section
-"RTL freeze"), and routed to GDS with no router markers (array-route-3,
-array-final-3). Its timing is far from met: at global route the west clock
-line, which crosses the SRAM row on M6 where the broadcast and the west
-tiles' forces run, was detoured to about 581 um of guides for 124 um, the
-west tile taps read up to 710 ps against 380 ps, and the stage's balance
-padded every other tile tap to it. The routed top misses setup by 255.4 ps
-and hold by 294.9 ps in the stage's own extraction (255.2 and 299.5 ps in `signoff`), and flat
-timing puts the latest tile flop 894.6 ps after the port against a 595 ps
-budget (see `runs/array_back_end.rst`, "Third pass"). Its whole `signoff`
-run with `--record` (signoff_array_4) passes 25 checks, drc and lvs among
-them, and fails on timing, clocks, slew and VDD drop (see Status).
+not applicable); the tile did not change in this pass.
+The top was rebuilt in a fourth pass from its floorplan on (see
+`runs/array_back_end.rst`, "Fourth pass"): the spine is now 129.6 um tall
+(22.8 um channels beside the SRAM row instead of 12 um), which took the
+global route's overflow after three congestion iterations from 1,003 edges
+to 10 and the global route stage to no overflow in 3 minutes of routing
+instead of 26 extra iterations; the west clock line now runs in the channel
+north of the SRAM row and its tile taps at the spine centre off the SRAMs,
+so it kept its tracks (tile taps within 36 ps after global route, against
+710 ps for 380 ps in the third pass). The routed top (array-route-4,
+array-final-4) has no router markers but still misses timing, since nothing
+repairs it after the clock tree stage: SIGNOFF_SUMMARY
 
-The picture shows the signals of the west columns routed over tiles 0 to 3
-on M6 and M7, beside the SRAM row.
+The picture shows far fewer signals over the west tiles than the third
+pass's (runs/array_final_3.png).
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`: the tile's from its `signoff`
 run signoff_tile_5 on tile-eco-6 (built at commit b880621, whose tile
-sources are those of tile-eco-5), the top's from array-cts-16 to
-array-final-3 (commits 89a9e5e and 978e7a5), its `signoff` run
-signoff_array_4 and its own checks on array-final-3, the bench figures from
+sources are those of tile-eco-5), the top's from array-place-7 to
+array-final-4 (commit 581c4b6, whose top scripts and settings are those of
+40db674; routed and finished at 0ef5cea), its `signoff` run
+signoff_array_5 and its own checks on array-final-4, the bench figures from
 the bench run of commit c27ed9f.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-6, signoff_tile_5 |
-| clock, top | as above | setup −255.2 ps at SS, hold −299.5 ps at FF, routed, extracted by `signoff`, not repaired | array-final-3, signoff_array_4 |
+| clock, top | as above | CLOCK_TOP | array-final-4, signoff_array_5 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline) | bench workload |
 | tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile layout check on tile-eco-6 |
 | tile skew | 60 ps budget of the 100 ps | 59.3 ps at SS, 35.5 ps at FF | tile layout check on tile-eco-6 |
-| insertion delay to any tile flop | at most 595 ps | 894.6 ps at SS, 629.6 ps at FF, flat (missed) | flat timing on array-final-3 |
-| skew over all tile flops | at most 100 ps | 108.4 ps at SS, 148.3 ps at FF, flat (missed) | flat timing on array-final-3 |
-| stall to every tile clock-gate enable | within one cycle | setup −152.5 ps at SS (missed), +366.0 ps at FF; hold +86.1 ps at FF, flat | flat timing on array-final-3 |
-| broadcast into the end columns | within one cycle | setup −267.4 ps (column 0, missed) and +54.8 ps (column 5) at SS, hold +20.3 ps at FF, flat | flat timing on array-final-3 |
+| insertion delay to any tile flop | at most 595 ps | 625.0 ps at SS (missed), 417.3 ps at FF, flat | flat timing on array-final-4 |
+| skew over all tile flops | at most 100 ps | 112.9 ps at SS (missed), 80.7 ps at FF, flat | flat timing on array-final-4 |
+| stall to every tile clock-gate enable | within one cycle | setup +3.0 ps at SS, +408.0 ps at FF; hold +125.7 ps at FF, flat | flat timing on array-final-4 |
+| broadcast into the end columns | within one cycle | setup −44.5 ps (column 0, missed) and +86.6 ps (column 5) at SS, hold +49.6 ps at FF over all tiles, flat | flat timing on array-final-4 |
 | tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 81,540 placed after the clock tree and repair | tile-synth-2, tile-eco-6 |
-| total cells | about 400,000 | 1,057,722 without fill and taps: 12 x 81,525 in the tiles and 79,422 in the top | array layout check on array-final-3 |
-| outline | about 1.5:1 | 694.656 x 457.056 um, 1.52:1 | array-place-6 (floorplan unchanged since array-place-3) |
+| total cells | about 400,000 | 1,059,699 without fill and taps: 12 x 81,525 in the tiles and 81,399 in the top | array layout check on array-final-4 |
+| outline | about 1.5:1 | 694.656 x 478.656 um, 1.45:1 (the spine raised to 129.6 um) | array-place-7 |
 | tile utilization | 58% | 58.0% placed, 64% after the clock tree and hold repair | tile-eco-6 |
-| channels | at most 12 um | 10.368 um between tiles, 12.096 um beside SRAMs | array-place-3 (floorplan unchanged since) |
-| SLVT share | at most 28% of cells | 0.4% over the array (4,026 of 1,057,722 cells), 0.4% in the tile | array-final-3, tile-eco-6 |
-| layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile; nothing above M7 in the top | tile-eco-6, array-final-3 |
-| pin sides | ID and load west, forces east, AXI south | as specified, floorplan check passes | array-place-6 (pin script unchanged) |
-| static IR drop | 1% tile, 2% top | tile 0.19%; top 2.48% on VDD (missed, at the column 1 tile tap), VSS within the limit | tile-eco-6, signoff_array_4 |
+| channels | at most 12 um between tiles | 10.368 um between tiles, 12.096 um between SRAM pairs; the spine's channels beside the SRAM row are 22.8 um | array-place-7 |
+| SLVT share | at most 28% of cells | 0.4% over the array (4,175 of 1,059,699 cells), 0.4% in the tile | array-final-4, tile-eco-6 |
+| layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile; nothing above M7 in the top | tile-eco-6, array-final-4 |
+| pin sides | ID and load west, forces east, AXI south | as specified | array-place-7 (pin script unchanged) |
+| static IR drop | 1% tile, 2% top | tile 0.19%; IR_TOP | tile-eco-6, signoff_array_5 |
 | power | no limit | tile 18.0 mW at TT, activity of the tile bench's pairs run | tile-eco-6 |
 
 ## Status
@@ -80,19 +78,15 @@ Closed:
 - tile: scan chains, clock tree, routing, ECO, GDS and views, whole
   `signoff` run SIGNOFF PASS (signoff_tile_5), and its own checks (scan
   shift simulation, layout check, each failing on its bad input);
-- top (third pass): placement against the tile's early views while the
-  tile routes, scan chains (8 chains of 11,071 to 11,078 flops), clock
-  gates cut by column and into parts of at most 64 registers, tap balance
-  by whole buffers, hold repair repeated until it holds on estimates (both
-  corners at +19 ps after the clock tree stage, array-cts-16), global route
-  without overflow, detailed route without markers, GDS with the tiles
-  merged;
-- in the top's whole `signoff` run with `--record` (signoff_array_4, 8
-  jobs), lock, size, structure, design, placement, equiv, bench, crossings,
-  grid, coverage, gatesim, parasitics, corners, power, macros, rtl,
-  mutants, exceptions, constrained, sdc, lvs, routing, drc (the last to end,
-  121 minutes into the run),
-  levels and goals pass;
+- top (fourth pass): a 129.6 um spine whose channels beside the SRAM row
+  carry the west columns' traffic (global route without overflow in 3
+  minutes of routing, array-groute-10), the west clock line in the channel
+  north of the row with its tile taps at the spine centre off the SRAMs
+  (the line kept its tracks), a balance that follows no tile tap more than
+  25 ps past the clock tree stage's latest, scan chains (8 chains of 11,071
+  to 11,078 flops), detailed route without markers (array-route-4), GDS
+  with the tiles merged (array-final-4);
+- SIGNOFF_CLOSED
 - own checks, each seen to fail on its bad input: floorplan check, scan
   shift simulation through every chain at both levels, tile insertion
   delay, skew, SLVT share and layers, the top's SLVT share and layers, flat
@@ -102,30 +96,33 @@ Closed:
   empty HOME, ending without error, on a machine running other jobs).
 
 Open (each in `signoff/pending`):
-- top timing, electrical rules and clocks (`nbe_array:slack:*`,
-  `nbe_array:electrical:slew/*`, `nbe_array:clocks:*`): the west clock
-  line detour at global route and the tap padding after it (run
-  array-groute-7). Setup −255.4 ps at SS (scan_out ports in the functional
-  mode and the broadcast into tiles 0 and 1), hold −294.9 ps at FF into the
-  side registers of columns 0 and 1, slew up to 1.57 ns at SS on the scan
-  enable of the column 0 and 1 clock gates; no repair after the clock tree
-  stage. The next pass needs the west line kept on its tracks over the SRAM
-  row (or less horizontal demand there) and a guard against padding the
-  tile taps past the clock tree stage's target;
-- static drop 2.48% on VDD at the column 1 tile tap, in a gap of the
-  SRAM row (`nbe_array:ir:drop/VDD`, signoff_array_4; 1.51% in
-  signoff_array_3);
-- signoff_array_4's verdict is SIGNOFF FAIL (25 checks pass): slack,
-  clocks and electrical fail only on their pending rows; ir failed off the
-  list, since its row was written while the run went on, after the run had
-  read the list; record wrote the top's 22 figures to `runs/signoff.csv`
-  for the first time;
-- flat timing (`flat_timing`): insertion delay 894.6 ps at SS and
-  629.6 ps at FF (limit 595 ps), skew 108.4 and 148.3 ps (limit 100 ps),
-  stall setup −152.5 ps and broadcast setup −267.4 ps into column 0 at SS,
-  setup −301.6 ps and hold −299.5 ps over the whole design;
-- the top's ECO stage (`make array-eco`, repair and full re-route) has not
-  been run on a routed top; the final stage reads the routed database;
+- SIGNOFF_OPEN
+- the top's ECO stage (`make array-eco`, repair on extracted parasitics and
+  full re-route) has not been run on a routed top, so nothing repairs the
+  top after its clock tree stage: the final stage reads the routed
+  database. In array-final-4 the stage's own extraction reads setup
+  −251.8 ps at SS at `scan_out[4]` (functional-mode output budget; the
+  chain ends lie far from their ports, 433 ps of slew there) and hold
+  −37.0 ps at FF, with 362 pins over the 150 ps slew limit;
+- the stall register, led by 150 ps, missed setup by 99.8 ps at global
+  route at the launch-register gates of columns 4 and 5, 340 um away
+  (array-groute-10). A lead of 250 ps (array-cts-20) left the atom-load
+  ports worse (−130.2 ps) and was taken back;
+- the clock reaches the tile clock pins about 450 ps after the port at SS
+  (tiles' flops about 700 ps against the 595 ps budget): every tile tap is
+  padded to that of column 0, behind 224 um of wire from the centre and two
+  repeaters. The spine taps are padded with BUFx4f chains and the west
+  ports' registers hang on the wire-heavy west line, which scale
+  differently between corners (port registers 95 ps early at SS and 68 ps
+  late at FF against the port budgets' reference in array-cts-20). A trunk
+  balanced by wire length, with wide wires on M6 and M7, is the next step;
+- flat timing (`flat_timing`, on array-final-4): insertion delay 625.0 ps
+  at SS (limit 595 ps; 417.3 ps at FF), skew 112.9 ps at SS (limit 100 ps;
+  80.7 ps at FF), broadcast setup −44.5 ps into column 0 at SS, setup
+  −260.7 ps at SS (`scan_out[4]`) and hold −42.8 ps at SS and −34.9 ps at
+  FF over the whole design; the stall now meets setup (+3.0 ps at SS).
+  In the third pass (array-final-3) these were 894.6 ps, 108.4 ps,
+  −267.4 ps and −152.5 ps for the stall;
 - `make signoff` has not been run whole in one command: in this session
   every stage ran from an empty build folder, the tile and the top side by
   side (times under Use);
@@ -161,13 +158,19 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 `make signoff` has not been run whole in one command. In the third pass
 every stage ran from an empty build folder on this machine (15 cores), the
 tile and the top side by side: the tile to GDS and views in 129 minutes
-(`make CORES=8 ROUTE_CORES=12 tile-final`); the top through the scan stage
-in 19 minutes on 4 threads, which needs only the tile's clock tree stage;
-the top's clock tree stage in 16 minutes and its global route in 73 minutes
-on 8 threads (26 congestion iterations on one thread), detailed routing in
-60 minutes on 14 threads and the final stage with GDS in 5 minutes. The
-tile's `signoff` run took 36 minutes on 4 jobs. `make array-eco` (repair on
-extracted parasitics, then the whole top routed again) has not been run;
-`array-final` reads the routed top. Flat timing needs about 12 GB for each
-corner, and the top's `signoff` run spends most of its time in drc.
+(`make CORES=8 ROUTE_CORES=12 tile-final`), the top through the scan stage
+in 19 minutes on 4 threads, which needs only the tile's clock tree stage.
+In the fourth pass the top, from its floorplan, took 21 minutes to the scan
+stage on 6 threads, 17 minutes for the clock tree stage, 17 minutes
+for the global route stage on 8 threads (most of it pin access), 57 minutes
+of detailed routing on 14 threads and 8 minutes for the final stage with
+GDS and picture. The tile's `signoff` run took 36 minutes on 4 jobs, the
+top's about two hours on 8 jobs, most of it in drc. `make array-eco`
+(repair on extracted parasitics, then the whole top routed again) has not
+been run; `array-final` reads the routed top. Flat timing needs about 12 GB
+for each corner.
+The tile's build targets were marked up to date with `make -t` after the
+spine changed in `flow/settings.tcl`: the tile's floorplan stage, run again
+with the new setting, wrote a byte-identical database (see
+`runs/array_back_end.rst`, "Fourth pass").
 `.ci/run` installs what CI needs and calls `make ci`.
