@@ -626,3 +626,31 @@ Flat timing, with every tile as its routed netlist and SPEF, read::
 against 894.6 ps, 108.4 ps, -152.5 ps and -267.4 ps at SS on array-final-3.
 The skew runs from the flops of tile 10 (512.2 ps) to those of tile 4
 (625.0 ps).
+
+Sign-off run
+------------
+
+The top's whole ``signoff`` run with ``--record`` (signoff_array_5, 8
+jobs, 121 minutes, drc ending last after 7,061 s) read the pending list of commit
+0ef5cea. It passed 25 checks: lock, size, structure, design, placement,
+equiv, bench, crossings, grid, coverage, gatesim, parasitics, corners,
+power, macros, rtl, mutants, exceptions, constrained, sdc, lvs, routing,
+drc, levels and goals. slack, clocks and electrical were open on their
+pending rows; ir failed, and the verdict was SIGNOFF FAIL. The clocks items
+that missed: clock-pin slew at TT 155.7 ps at ``u_id_in/group_base[2]``
+(14 of 9,041 pins over 60 ps), and port registers at FF up to 48.6 ps from
+the mean clock arrival (limit 47.05 ps, 5 of 426, worst
+``u_id_in/slot_valid``), against 92.8 ps and 301 of 425 in
+signoff_array_4.
+
+Its timing, on its own extraction, read setup -232.1 ps at SS at
+``scan_out[4]`` (from a column 5 side register, against the port's
+functional-mode budget) and -75.0 ps at TT, hold -42.8 ps at SS
+(``u_regs/run_count[2]``) and -34.9 ps at FF (``u_regs/table_address[2]``);
+363 pins were over the 150 ps slew limit at SS in the functional mode,
+worst 433.5 ps at ``scan_out[4]``, and none in the shift mode. The static
+drop met its limit on both rails, 1.94% on VDD and 1.67% on VSS, both
+worst at the column 1 tile tap (141.9, 239.5); ir failed on a third item
+because the run still read a pending row for the VDD drop of
+signoff_array_4. With the row taken off, ``signoff run --only ir`` into a
+folder of its own passed both items in 1,431 s (a partial run).

@@ -388,8 +388,8 @@ include taps and endcaps where the stage has them.
    * - array-final-4
      - 0ef5cea
      - top
-     - final stage on the routed top (no ECO), GDS
-     - −251.8 (own extraction)
+     - final stage on the routed top (no ECO), GDS; signoff_array_5: 25 checks pass, SIGNOFF FAIL
+     - −251.8 (own extraction), −232.1 in signoff
      - −10,284.6
      - −37.0 at FF
      - 0

@@ -23,7 +23,16 @@ north of the SRAM row and its tile taps at the spine centre off the SRAMs,
 so it kept its tracks (tile taps within 36 ps after global route, against
 710 ps for 380 ps in the third pass). The routed top (array-route-4,
 array-final-4) has no router markers but still misses timing, since nothing
-repairs it after the clock tree stage: SIGNOFF_SUMMARY
+repairs it after the clock tree stage: in its whole `signoff` run with
+`--record` (signoff_array_5) setup misses by 232.1 ps at SS at
+`scan_out[4]`, against its functional-mode budget, hold by 42.8 ps at SS
+and 34.9 ps at FF, 363 pins miss the 150 ps slew limit at SS in the
+functional mode, and three clock items miss, each on its pending row. Flat timing
+puts the latest tile flop 625.0 ps after the port at SS (894.6 ps in the
+third pass) and the stall now meets setup. The static drop now meets its
+limit (1.94% on VDD). The run passes 25 checks, drc and lvs among them, and
+its verdict is SIGNOFF FAIL: ir failed only on a stale pending row (see
+Status).
 
 The picture shows far fewer signals over the west tiles than the third
 pass's (runs/array_final_3.png).
@@ -41,7 +50,7 @@ the bench run of commit c27ed9f.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-6, signoff_tile_5 |
-| clock, top | as above | CLOCK_TOP | array-final-4, signoff_array_5 |
+| clock, top | as above | setup −232.1 ps at SS (at `scan_out[4]`, functional-mode budget), −75.0 ps at TT; hold −42.8 ps at SS and −34.9 ps at FF; routed, extracted by `signoff`, not repaired after the clock tree stage | array-final-4, signoff_array_5 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline) | bench workload |
 | tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile layout check on tile-eco-6 |
@@ -58,7 +67,7 @@ the bench run of commit c27ed9f.
 | SLVT share | at most 28% of cells | 0.4% over the array (4,175 of 1,059,699 cells), 0.4% in the tile | array-final-4, tile-eco-6 |
 | layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile; nothing above M7 in the top | tile-eco-6, array-final-4 |
 | pin sides | ID and load west, forces east, AXI south | as specified | array-place-7 (pin script unchanged) |
-| static IR drop | 1% tile, 2% top | tile 0.19%; IR_TOP | tile-eco-6, signoff_array_5 |
+| static IR drop | 1% tile, 2% top | tile 0.19%; top 1.94% on VDD and 1.67% on VSS, at the column 1 tile tap | tile-eco-6, signoff_array_5 |
 | power | no limit | tile 18.0 mW at TT, activity of the tile bench's pairs run | tile-eco-6 |
 
 ## Status
@@ -86,7 +95,11 @@ Closed:
   25 ps past the clock tree stage's latest, scan chains (8 chains of 11,071
   to 11,078 flops), detailed route without markers (array-route-4), GDS
   with the tiles merged (array-final-4);
-- SIGNOFF_CLOSED
+- in the top's whole `signoff` run with `--record` (signoff_array_5, 8
+  jobs), lock, size, structure, design, placement, equiv, bench, crossings,
+  grid, coverage, gatesim, parasitics, corners, power, macros, rtl,
+  mutants, exceptions, constrained, sdc, lvs, routing, drc (7,061 s, the
+  last to end), levels and goals pass, 25 in all;
 - own checks, each seen to fail on its bad input: floorplan check, scan
   shift simulation through every chain at both levels, tile insertion
   delay, skew, SLVT share and layers, the top's SLVT share and layers, flat
@@ -96,7 +109,14 @@ Closed:
   empty HOME, ending without error, on a machine running other jobs).
 
 Open (each in `signoff/pending`):
-- SIGNOFF_OPEN
+- signoff_array_5 ends SIGNOFF FAIL: slack, clocks and electrical are open on their rows
+  (`nbe_array:slack:*`, `nbe_array:clocks:*`,
+  `nbe_array:electrical:slew/*`); ir failed, although both rails now meet
+  the 2% limit (1.94% on VDD, 1.67% on VSS at the column 1 tile tap), on
+  its third item, since the VDD row from signoff_array_4 was still on the
+  list that the run read; the row has been taken off since, and `signoff
+  run --only ir` into a folder of its own then passed both items (1,431
+  s), which is a partial run and signs nothing off;
 - the top's ECO stage (`make array-eco`, repair on extracted parasitics and
   full re-route) has not been run on a routed top, so nothing repairs the
   top after its clock tree stage: the final stage reads the routed
