@@ -106,7 +106,11 @@ Closed:
   timing across the levels, and a four-state Icarus reset check at both
   levels;
 - CI (`make ci`, 39 minutes from a fresh clone at commit 89a9e5e with an
-  empty HOME, ending without error, on a machine running other jobs).
+  empty HOME, ending without error, on a machine running other jobs). It
+  has not been run since the spine changed; the tile's floorplan check that
+  it runs passed on the unchanged tile, and the top's floorplan check
+  passed on array-place-7 (spine 129.60 um, channels between tiles 10.368
+  um, SRAM pin edges facing channels of at least 12.096 um).
 
 Open (each in `signoff/pending`):
 - signoff_array_5 ends SIGNOFF FAIL: slack, clocks and electrical are open on their rows
