@@ -142,9 +142,9 @@ build/nbe_array/9_groute.odb: build/nbe_array/8_cts.odb $(TILE_VIEWS) $(call sta
 build/nbe_array/10_route.odb: build/nbe_array/9_groute.odb $(call stamped,scripts/array_route.tcl)
 	$(call stage,nbe_array,$<,array_route,CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_CORES))
 
-# The final stage reads the routed top (ARRAY_FINAL_SOURCE = 10_route) until the ECO stage's full re-route has been run
-# once on the top (array-eco); with ARRAY_FINAL_SOURCE=10_eco it reads the ECO's database.
-ARRAY_FINAL_SOURCE ?= 10_route
+# The final stage reads the ECO's re-routed database (array-eco-2 was the first ECO run through to a final stage);
+# ARRAY_FINAL_SOURCE=10_route takes the routed top as it stands, without repair.
+ARRAY_FINAL_SOURCE ?= 10_eco
 build/nbe_array/11_final.odb: build/nbe_array/$(ARRAY_FINAL_SOURCE).odb $(call stamped,scripts/final.tcl)
 	$(call stage,nbe_array,$<,final,CORNERS="slow fast")
 

@@ -28,6 +28,176 @@ report_corners "routed"
 set slew_misses [slew_violations]
 puts "routed: $slew_misses pins over the slew limit"
 
+# CLOCK ON EXTRACTED PARASITICS
+# The tree was balanced on global-route estimates. Extracted, the routed top of array-route-4 had the configuration clock's registers 122 ps later than the core clock's at SS (means over each clock's register pins in run signoff_array_5), which cost the table writes from the configuration registers into the parameter SRAMs 89 ps of setup and gave the core-to-configuration paths their hold misses; one leaf of 14 registers of the neighbor-list input and the atom store, whose buffer stood away from them, had 155.7 ps of slew at their clock pins at TT (limit 60 ps), and the port registers on it stood 48.6 ps from the mean at FF (limit 47.05 ps). The balance of the global route stage (array_clock.tcl, balance_taps) is run again here on the extracted wires, leaves included. The shared procedures estimate parasitics before they measure; here the extracted parasitics stand, so the arrivals are read as they are. Nets that the balance adds or changes have no extracted parasitics and are timed without wire; the whole top is routed and extracted again after this stage.
+source scripts/array_clock.tcl
+proc clock_arrivals {parasitics} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_property $pin arrival_max_rise]
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == nbe_tile" *] -filter "name == clk"] {
+    dict set arrivals [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+report_taps extracted "routed"
+
+# A register leaf whose clock pins see more than leaf_slew (ps, slow corner) of slew gets a buffer of its own at the centre of its pins when its driver stands more than leaf_reach (um) from that centre, or a larger driver when it does not. Leaves that drive tiles or SRAMs are left as they are.
+set leaf_slew 75.0
+set leaf_reach 20.0
+set far_leaves 0
+set sized_leaves 0
+# Leaves are found from the register clock pins: the database's net names and the timer's differ in their escapes.
+set insts_by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set insts_by_name [string map {\\ ""} [$inst getName]] $inst
+}
+set leaf_slews [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+  if {![dict exists $insts_by_name $name]} {
+    error "register $name is not in the database"
+  }
+  set inst [dict get $insts_by_name $name]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set slew [get_property $pin slew_max]
+  if {![dict exists $leaf_slews $net] || [dict get $leaf_slews $net] < $slew} {
+    dict set leaf_slews $net $slew
+  }
+}
+dict for {net worst} $leaf_slews {
+  set name [$net getName]
+  set loads [input_loads $net]
+  set registers 1
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set registers 0
+    }
+  }
+  set driver [net_driver $net]
+  if {!$registers || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {$worst <= $leaf_slew} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $loads {pin_x $iterm}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $loads {pin_y $iterm}]] / [llength $loads]}]
+  set reach [ord::dbu_to_microns [expr {abs([pin_x [$driver findITerm Y]] - $x) + abs([pin_y [$driver findITerm Y]] - $y)}]]
+  if {$reach > $leaf_reach} {
+    set new_net [clock_buffer [$net getName]_near BUFx12f_ASAP7_75t_L $net $x $y]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    incr far_leaves
+    puts [format "clock leaf %s: %.1f ps of slew, driver %.1f um from its %d pins; buffer added at their centre" $name $worst $reach [llength $loads]]
+  } else {
+    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    incr sized_leaves
+    puts [format "clock leaf %s: %.1f ps of slew, driver %.1f um from its %d pins; driver sized up" $name $worst $reach [llength $loads]]
+  }
+}
+puts "clock leaves: $far_leaves buffers added, $sized_leaves drivers sized up"
+detailed_placement
+balance_taps extracted 8 4 eco 1
+report_taps extracted "after balance"
+report_corners "after clock balance"
+
+# SCAN OUTPUTS
+# The scan stage (array_scan.tcl) moved each scan_out port to the south edge below the channel nearest its chain's last flop, but left the buffers that placement had put on the port's net where the port had been: on array-route-4 the net of scan_out[4] ran from the spine at x = 438 um east to the die's east edge, down to the south edge, and then 222 um unbuffered back west to the port (433 ps of slew and -251.8 ps of setup in this stage's first report). Those buffers are taken out, and each chain's end is buffered again along the way the wire goes: along the spine to the channel above the port, then down the channel. The resizer cannot do this itself, since it times a changed net without wire; the new nets are extracted after the re-route.
+set scan_step [ord::microns_to_dbu 60]
+set scan_removed 0
+set scan_added 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  set net $port_net
+  set chain {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "[$bterm getName]: no scan_out_buffer on the way back from the port"
+    }
+    if {[string match scan_out_buffer_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set head [[$driver findITerm Y] getNet]
+  set start [$driver getBBox]
+  set inner {}
+  foreach inst $chain {
+    set input [[$inst findITerm A] getNet]
+    if {$input ne $head} {
+      lappend inner $input
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr scan_removed
+  }
+  foreach net $inner {
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+      error "[$net getName] still has pins after its buffers were taken out"
+    }
+    odb::dbNet_destroy $net
+  }
+  # The way: along the spine from the chain's end to above the port, then down to the port.
+  set port_box [$bterm getBBox]
+  set x0 [$start xMin]
+  set y0 [$start yMin]
+  set x1 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y1 [expr {[$port_box yMax] + [ord::microns_to_dbu 2]}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil(double($length) / $scan_step)))}]
+  set input $head
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+    }
+    set name [string map {[ _ ] ""} [$bterm getName]]_buffer_$stage
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    [$inst findITerm A] connect $input
+    if {$stage == $stages} {
+      [$inst findITerm Y] connect $port_net
+    } else {
+      set input [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm Y] connect $input
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr scan_added
+  }
+  puts [format "%s: %d buffers taken out, %d put along %.1f um" [$bterm getName] [llength $chain] $stages [ord::dbu_to_microns $length]]
+}
+puts "scan outputs: $scan_removed buffers taken out, $scan_added put in"
+detailed_placement
+report_corners "after scan outputs"
+
+# HOLD BUFFERS ON SETUP MISSES
+# Hold buffers were put in at the clock tree stage against placement estimates of the clock, which had the west line and the configuration clock late. Routed and extracted, some of them stand on paths that now miss setup: nine on each of the atom-load inputs that missed by up to 128.9 ps at SS (run signoff_array_5). Those on paths that miss setup are taken out, and the hold repair below puts back what the extracted clock needs.
+set hold_buffers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[regexp {^((.*/)?hold[0-9]+)/Y$} [get_full_name $pin] -> inst]} {
+      lappend hold_buffers $inst
+    }
+  }
+}
+set hold_buffers [lsort -unique $hold_buffers]
+puts "hold buffers on paths that miss setup: [llength $hold_buffers]"
+# remove_buffers with no argument would take out every buffer, the clock tree too.
+if {[llength $hold_buffers] > 0} {
+  remove_buffers {*}$hold_buffers
+}
+report_corners "after hold buffers out"
+
 # REPAIR ON EXTRACTED PARASITICS
 # As the tile's ECO stage (eco.tcl), with the electrical repair first: the top's long nets across the spine and over the SRAM row are where routed slew can exceed the estimates. The resizer reports every change to the global router, which must be running for it. The changed top is routed again whole in a session of its own (array_eco_route.tcl): the incremental global router had not finished the 10,351 nets of the first pass's changes after 45 minutes on one thread (run array-eco-1).
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer

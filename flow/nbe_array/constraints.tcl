@@ -1,3 +1,2 @@
-# The chains' ends lie far from their ports at the array's edge, and only the shift mode, at 4 ns, times those paths.
-set_false_path -setup -from [get_ports scan_in[*]]
-set_false_path -setup -to [get_ports scan_out[*]]
+# Constraints that the top's ECO stage adds to the functional-mode SDC.
+# None: the scan ports are timed for setup with their functional-mode budgets, as sign-off times them. The clock tree and global route stages leave them out for setup (chain ends stood far from their ports), and run signoff_array_5 read -232.1 ps at scan_out[4] with no repair after those stages.
