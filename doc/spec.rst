@@ -335,7 +335,13 @@ estimates the tile clock pins at 439.5 to 454.9 ps and the tiles' flops at
 of column 0 after 224 um of unbuffered wire from the centre to column 1's
 repeater (114 ps) and two more repeaters. Meeting 595 ps needs a trunk
 balanced by wire length, on M6 and M7 with wide wires, in place of the
-padded line; this is open.
+padded line; this is open. The ECO stage balances the taps and leaves once
+more on the extracted wires (array-eco-3): flat timing on array-final-5 puts
+the latest tile flop 625.5 ps after the port at SS (409.9 ps at FF), with
+90.8 ps of skew at SS and 70.9 ps at FF. The padding costs more than the
+latency itself: with 5% derates each way, the clock paths beyond the common
+trunk (about 134 ps) lose about 10% of their length to on-chip variation on
+every path between the top's registers and the tiles or the ports.
 
 Power
 -----

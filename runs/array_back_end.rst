@@ -654,3 +654,112 @@ worst at the column 1 tile tap (141.9, 239.5); ir failed on a third item
 because the run still read a pending row for the VDD drop of
 signoff_array_4. With the row taken off, ``signoff run --only ir`` into a
 folder of its own passed both items in 1,431 s (a partial run).
+
+Fifth pass: the ECO stage
+=========================
+
+The ECO stage (``make array-eco``) ran on array-route-4 for the first time
+through to a routed database. It extracts the routed top, repairs on those
+parasitics in one session (``scripts/array_eco.tcl``) and routes the whole
+top again in another (``scripts/array_eco_route.tcl``).
+
+Clock, scan outputs and hold buffers
+------------------------------------
+
+The first report of the stage, on the extracted wires of array-route-4,
+read::
+
+    routed slow: setup wns -251.8 tns -10284.6, hold wns -42.8 tns -617.0 ps
+    routed fast: setup wns 1.3 tns 0.0, hold wns -34.9 tns -284.6 ps
+    routed: 362 pins over the slew limit
+
+Three things were found on that database before any repair:
+
+- The configuration clock's registers were 122 ps later than the core
+  clock's at SS (means over each clock's register pins in
+  signoff_array_5; 559 against 483 ps at TT in a session of our own on
+  array-final-4). The table writes from ``u_regs`` into the parameter
+  SRAMs missed setup by 89 ps, and the core-to-configuration paths carried
+  the hold misses.
+- One leaf of 14 registers of ``u_id_in`` and ``u_atom_store``
+  (``clknet_3_3_0_clock_spine_west_1_net_regs``) had 158 ps of slew at SS
+  at its clock pins, its BUFx12f standing 85 um from them.
+- The scan stage had moved each ``scan_out`` port to the south edge below
+  the channel nearest its chain's last flop, but the buffers that placement
+  had put on the port's net stayed where the port had been. The net of
+  ``scan_out[4]`` ran from the spine at x = 438 um east to the die's east
+  edge (x = 683 um), down to the south edge, and 222 um back west to the
+  port without a buffer: 433 ps of slew. The same held for ``scan_out[0]``
+  to ``[7]`` (a fault of the scan stage that its next run should mend).
+- 17,365 hold buffers stood in the top; 1,538 of them on paths that missed
+  setup, nine on each atom-load port path. They were put in at the clock
+  tree stage against placement estimates of the clock.
+
+The stage now, before its repair: gives that leaf a buffer at its pins'
+centre; runs the global route stage's balance again on the extracted wires,
+with leaves; takes out the scan outputs' stray buffers and buffers each
+chain end along the spine and down its channel (BUFx12f every 60 um or
+less); and takes the hold buffers off paths that miss setup. The stage's
+balance reads the extracted arrivals as they stand; nets that it adds or
+changes have no extracted parasitics and are timed without wire until the
+re-route.
+
+array-eco-2 did all of this but the scan outputs (earlier starts had
+stopped within minutes on the database's escaped names in the new leaf
+code). Its repair ended at setup -78.6 ps at SS, with ``scan_out[4]`` still
+at 373 ps of slew on the old wires: the resizer times a changed net without
+wire, so it could not see the detour. It was stopped ten minutes into its
+re-route, and the scan outputs were added.
+
+array-eco-3 read, step by step::
+
+    balance: 4 rounds, 455 delay buffers in, 287 out
+      tile clock pins 350.2 to 389.7 ps -> 380.3 to 389.7 ps (slow)
+      spine taps 604.5 to 661.9 ps -> 633.0 to 639.2 ps, tiles' flops 636.3 ps
+    after clock balance slow: setup wns -234.3, hold wns -42.8 ps
+    scan outputs: 55 buffers taken out, 29 put in (4 a chain, 1 for scan_out[2])
+    after scan outputs slow: setup wns -143.1 tns -11866.0 ps
+    hold buffers on paths that miss setup: 1538 taken out
+    after hold buffers out slow: setup wns -72.1 tns -649.7, hold wns -79.9 ps
+    repair_design: 242 buffers on 241 nets, 4 cells resized
+    repair_timing -setup: 167 cells resized (35 larger, 132 to another Vt), 1 clone
+    repair_timing -hold: 1,676 hold buffers for 679 endpoints
+    after repair slow: setup wns -38.7 tns -87.6, hold wns 15.2 tns 0.0 ps
+    after repair fast: setup wns 182.3 tns 0.0, hold wns 15.0 tns 0.0 ps
+
+The setup repair stopped on ``scan_in[1]`` into tile 0: the chains 0 to 3
+enter column 0 at its north tile, 304 um above their ports at the south
+edge, against the ports' functional-mode budget.
+
+Route again and final stage
+---------------------------
+
+The re-route removed the wires of 82,725 nets. Global routing took 2 minutes
+13 seconds after pin access, with no overflow; detailed routing took 66
+minutes on 14 threads to no markers, with 1,645,852 um of wire and 796,022
+vias (array-route-4: 1,647,940 um, 796,854 vias). The stage ran from 01:17
+to 02:42 by its files' times. The final stage (array-final-5) read, on its
+own extraction::
+
+    final slow: setup wns -56.9 tns -1206.2, hold wns 8.4 tns 0.0 ps
+    final fast: setup wns 205.9 tns 0.0, hold wns -3.8 tns -5.0 ps
+
+with 54 pins over the slew limit at SS (worst ``place58644/A``, 243.8 ps).
+The worst setup paths, read in a session of our own on array-final-5:
+
+- the broadcast into tile 0 from the column 0 launch copy, -56.9 ps: the
+  register ``u_bcast/g_column[0].side_select[4]`` drives 32 and then 41
+  muxes (95 ps in one BUFx10 on the way), and the mux output crosses about
+  300 um to the tile in five buffers. The launch register is clocked at the
+  tiles' flops (643.8 ps), the tile's pin 305 ps earlier, so the path has
+  600 ps against 657 ps of data;
+- ``u_ctrl/config_load`` into the column 5 side registers, -50.9 ps, across
+  the spine from west to east through fanouts of 43 and 38;
+- the atom-load ports into ``u_atom_store`` (``ld_valid`` -50.7 ps,
+  ``load_word[162]`` -47.9 ps): six hold buffers each, which the fast
+  corner needs since the load registers' leaf and the budgets' reference
+  register scale differently between corners;
+- ``scan_in[0]`` into tile 0, -12.9 ps.
+
+.. image:: array_final_5.png
+   :width: 500

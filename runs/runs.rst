@@ -395,6 +395,36 @@ include taps and endcaps where the stage has them.
      - 0
      - 0
      - 1,059,699 cells over the array, 81,399 in the top
+   * - array-eco-2
+     - 72c46c9 without the scan outputs
+     - top
+     - ECO repair on array-route-4 (clock balance on extracted wires, hold buffers off setup misses); stopped in its re-route
+     - −78.6 (repair's estimate)
+     - −166.2
+     - +15.2 at SS, +15.0 at FF (estimate)
+     - n/a
+     - n/a
+     - 24 pins over the slew limit on the old wires
+   * - array-eco-3
+     - 72c46c9
+     - top
+     - ECO repair on array-route-4 with the scan outputs buffered again, then the whole top routed again (66 minutes on 14 threads)
+     - −38.7 (repair's estimate)
+     - −87.6
+     - +15.0 at FF (estimate)
+     - 0
+     - 0
+     - 1,645,852 um of wire, 796,022 vias
+   * - array-final-5
+     - 72c46c9
+     - top
+     - final stage on array-eco-3, GDS
+     - −56.9 (own extraction), −56.9 in signoff
+     - −1,206.2
+     - −3.8 at FF (own extraction); signoff: +0.04 ps, none missing
+     - 0
+     - 0
+     - 1,060,223 cells over the array, 81,923 in the top
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -405,4 +435,4 @@ array-scan-2, array-cts-8 to -14, array-groute-6, array-route-2, array-eco-1;
 third pass: tile-eco-6, array-place-6, array-scan-3, array-cts-15 and -16,
 array-groute-7, array-route-3, array-final-3; fourth pass: array-cts-17 to
 -21, array-groute-8 to -11, array-place-7, array-scan-4, array-route-4,
-array-final-4).
+array-final-4; fifth pass: array-eco-2 and -3, array-final-5).
