@@ -171,9 +171,12 @@ proc clock_sinks {net} {
 }
 
 # ARRIVALS
-# Slow-corner arrivals at every register clock pin and tile clock pin, by instance name, from the parasitics of the given kind.
+# Slow-corner arrivals at every register clock pin and tile clock pin, by instance name, from the parasitics of the given kind:
+# placement or global_routing estimates, made here, or "extracted", read before from a SPEF and left as they are.
 proc clock_arrivals {parasitics} {
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
     dict set arrivals [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_property $pin arrival_max_rise]

@@ -29,21 +29,11 @@ set slew_misses [slew_violations]
 puts "routed: $slew_misses pins over the slew limit"
 
 # CLOCK ON EXTRACTED PARASITICS
-# The tree was balanced on global-route estimates. Extracted, the routed top of array-route-4 had the configuration clock's registers 122 ps later than the core clock's at SS (means over each clock's register pins in run signoff_array_5), which cost the table writes from the configuration registers into the parameter SRAMs 89 ps of setup and gave the core-to-configuration paths their hold misses; one leaf of 14 registers of the neighbor-list input and the atom store, whose buffer stood away from them, had 155.7 ps of slew at their clock pins at TT (limit 60 ps), and the port registers on it stood 48.6 ps from the mean at FF (limit 47.05 ps). The balance of the global route stage (array_clock.tcl, balance_taps) is run again here on the extracted wires, leaves included. The shared procedures estimate parasitics before they measure; here the extracted parasitics stand, so the arrivals are read as they are. Nets that the balance adds or changes have no extracted parasitics and are timed without wire; the whole top is routed and extracted again after this stage.
+# The tree was balanced on global-route estimates. Extracted, the routed top of array-route-4 had the configuration clock's registers 122 ps later than the core clock's at SS (means over each clock's register pins in run signoff_array_5), which cost the table writes from the configuration registers into the parameter SRAMs 89 ps of setup and gave the core-to-configuration paths their hold misses; one leaf of 14 registers of the neighbor-list input and the atom store, whose buffer stood away from them, had 155.7 ps of slew at their clock pins at TT (limit 60 ps), and the port registers on it stood 48.6 ps from the mean at FF (limit 47.05 ps). The balance of the global route stage (array_clock.tcl, balance_taps) is run again here on the extracted wires, leaves included. The shared procedures measure on the extracted parasitics as they stand. Nets that the balance adds or changes have no extracted parasitics and are timed without wire; the whole top is routed and extracted again after this stage.
 source scripts/array_clock.tcl
-proc clock_arrivals {parasitics} {
-  set arrivals [dict create]
-  foreach pin [all_registers -clock_pins] {
-    dict set arrivals [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_property $pin arrival_max_rise]
-  }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == nbe_tile" *] -filter "name == clk"] {
-    dict set arrivals [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_property $pin arrival_max_rise]
-  }
-  return $arrivals
-}
 report_taps extracted "routed"
 
-# A register leaf whose clock pins see more than leaf_slew (ps, slow corner) of slew gets a buffer of its own at the centre of its pins when its driver stands more than leaf_reach (um) from that centre, or a larger driver when it does not. Leaves that drive tiles or SRAMs are left as they are.
+# A register leaf whose clock pins see more than leaf_slew (ps, slow corner) of slew gets a buffer of its own at the centre of its pins when its driver stands more than leaf_reach (um) from that centre, or a larger driver when it does not. Leaves that drive tiles or SRAMs are left as they are. The buffer makes its leaf later: on array-final-5 the five port registers of that leaf stood 53.5 ps after the mean clock arrival (limit 47.05 ps, run signoff_array_6), and the balance below had no delay to take out ahead of them.
 set leaf_slew 75.0
 set leaf_reach 20.0
 set far_leaves 0
