@@ -763,3 +763,49 @@ The worst setup paths, read in a session of our own on array-final-5:
 
 .. image:: array_final_5.png
    :width: 500
+
+Own checks
+----------
+
+On array-final-5 the array layout check counted 0.4% SLVT (4,382 of
+1,060,223 cells; 902 of the top's 81,923) and no shape above M7, and its
+damaged case failed both items. The array scan simulation passed all eight
+chains (11,071 to 11,078 flops) through the rebuilt scan outputs, and its
+broken case failed chain 5 only. Flat timing, with every tile as its routed
+netlist and SPEF, read::
+
+    slow: insertion delay 625.5 ps, skew 90.8 ps, stall setup +36.7 ps,
+          broadcast setup -64.5 ps (column 0) and +85.9 ps (column 5),
+          setup -64.5 ps (g_tile[0].u_tile/stream_mask[68]), hold +8.4 ps
+    fast: insertion delay 409.9 ps, skew 70.9 ps, stall hold +130.2 ps,
+          broadcast hold +56.6 ps over all tiles, setup +167.2 ps, hold 0.0 ps
+
+The damaged case failed insertion delay, skew and the stall's setup at the
+fast corner (788.8 ps, 449.8 ps).
+
+Sign-off run
+------------
+
+A run of ``signoff run --only slack,clocks,electrical`` into a folder of its
+own (signoff_array_pre_6, partial, 15 minutes) read the three open checks
+first, so that the pending rows carry their figures. The whole run with
+``--record`` (signoff_array_6, 8 jobs, 118 minutes, drc last after 6,655 s)
+read the pending list of commit c71606e and ended SIGNOFF OPEN: 26 checks
+passed (lock, size, structure, design, placement, equiv, bench, crossings,
+grid, coverage, gatesim, parasitics, corners, power, macros, rtl, mutants,
+exceptions, constrained, sdc, lvs, ir, routing, drc, levels, goals), and
+slack, clocks and electrical were open on their rows::
+
+    setup/func/SS   -56.9 ps, u_bcast/g_column[0].side_select[4] to
+                    g_tile[0].u_tile/bc_data[164]; 62 of 26,037 endpoints,
+                    1.367 ns in all; every other slack item passes, hold
+                    at every corner in both modes
+    slew/func       54 pins at SS (worst place58644/A, 243.8 ps), 15 at TT,
+                    23 at FF (worst clkbuf_leaf_21_cfg_clk_regs/A, 172.6 ps)
+    port_skew/func  52.7 ps at SS, 53.1 at TT, 53.5 at FF (limit 47.05 ps),
+                    u_id_in/slot_end, 5 of 426 port registers
+    ir              1.74% on VDD, 1.47% on VSS
+
+The clock-pin slew item passes: the leaf of ``u_id_in`` and
+``u_atom_store`` that read 155.7 ps at TT in signoff_array_5 has its buffer
+at its pins. That buffer is what left the five port registers late.

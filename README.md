@@ -8,66 +8,61 @@ store to all tiles, each tile evaluates one pair against its stationary atom
 pairs, NBFIX, exclusions), and an adder tree reduces the streamed atom's
 force. Forces are bit-exact to the model in `model/`.
 
-![array after detailed routing, run array-final-4](runs/array_final_4.png)
+![array after the ECO stage's re-route, run array-final-5](runs/array_final_5.png)
 
 The design is **not signed off**. The tile is routed to GDS and its whole
 `signoff` run ends SIGNOFF PASS (signoff_tile_5: 26 checks pass, the rest
 not applicable); the tile did not change in this pass.
-The top was rebuilt in a fourth pass from its floorplan on (see
-`runs/array_back_end.rst`, "Fourth pass"): the spine is now 129.6 um tall
-(22.8 um channels beside the SRAM row instead of 12 um), which took the
-global route's overflow after three congestion iterations from 1,003 edges
-to 10 and the global route stage to no overflow in 3 minutes of routing
-instead of 26 extra iterations; the west clock line now runs in the channel
-north of the SRAM row and its tile taps at the spine centre off the SRAMs,
-so it kept its tracks (tile taps within 36 ps after global route, against
-710 ps for 380 ps in the third pass). The routed top (array-route-4,
-array-final-4) has no router markers but still misses timing, since nothing
-repairs it after the clock tree stage: in its whole `signoff` run with
-`--record` (signoff_array_5) setup misses by 232.1 ps at SS at
-`scan_out[4]`, against its functional-mode budget, hold by 42.8 ps at SS
-and 34.9 ps at FF, 363 pins miss the 150 ps slew limit at SS in the
-functional mode, and three clock items miss, each on its pending row. Flat timing
-puts the latest tile flop 625.0 ps after the port at SS (894.6 ps in the
-third pass) and the stall now meets setup. The static drop now meets its
-limit (1.94% on VDD). The run passes 25 checks, drc and lvs among them, and
-its verdict is SIGNOFF FAIL: ir failed only on a stale pending row (see
-Status).
-
-The picture shows far fewer signals over the west tiles than the third
-pass's (runs/array_final_3.png).
+The top's ECO stage has now run through to a routed database (fifth pass,
+see `runs/array_back_end.rst`, "Fifth pass"). On the extracted wires of
+array-route-4 it balances the clock taps and leaves again, buffers the scan
+outputs along their way (the scan stage had left their port buffers where
+the ports had been: `scan_out[4]` ran 222 um back to its port without a
+buffer), takes 1,538 hold buffers off paths that miss setup, repairs slew,
+setup and hold, and routes the whole top again (array-eco-3, no markers).
+On array-final-5 the top's whole `signoff` run with `--record`
+(signoff_array_6) reads setup -56.9 ps at SS (was -232.1 ps), hold met at
+every corner (was -42.8 ps), 54 pins over the 150 ps slew limit at SS (was
+363), clock-pin slew met and port-register skew 53.5 ps against 47.05 ps
+(5 of 426 registers). The run passes 26 checks, drc and lvs among them;
+slack, clocks and electrical are open on their pending rows, and its
+verdict is SIGNOFF OPEN.
+Flat timing puts the latest tile flop 625.5 ps after the port at SS (limit
+595 ps), skew is 90.8 ps (met), and the broadcast into column 0 misses
+setup by 64.5 ps.
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`: the tile's from its `signoff`
 run signoff_tile_5 on tile-eco-6 (built at commit b880621, whose tile
 sources are those of tile-eco-5), the top's from array-place-7 to
-array-final-4 (commit 581c4b6, whose top scripts and settings are those of
-40db674; routed and finished at 0ef5cea), its `signoff` run
-signoff_array_5 and its own checks on array-final-4, the bench figures from
-the bench run of commit c27ed9f.
+array-route-4 (commit 581c4b6, whose top scripts and settings are those of
+40db674) and from the ECO stage and final stage array-eco-3 and
+array-final-5 (commit 72c46c9), its `signoff` run signoff_array_6 (commit
+c71606e) and its own checks on array-final-5, the bench figures from the
+bench run of commit c27ed9f.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-6, signoff_tile_5 |
-| clock, top | as above | setup −232.1 ps at SS (at `scan_out[4]`, functional-mode budget), −75.0 ps at TT; hold −42.8 ps at SS and −34.9 ps at FF; routed, extracted by `signoff`, not repaired after the clock tree stage | array-final-4, signoff_array_5 |
+| clock, top | as above | setup −56.9 ps at SS (broadcast into tile 0, 62 endpoints), hold met at every corner; routed, extracted by `signoff` | array-final-5, signoff_array_6 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline) | bench workload |
 | tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile layout check on tile-eco-6 |
 | tile skew | 60 ps budget of the 100 ps | 59.3 ps at SS, 35.5 ps at FF | tile layout check on tile-eco-6 |
-| insertion delay to any tile flop | at most 595 ps | 625.0 ps at SS (missed), 417.3 ps at FF, flat | flat timing on array-final-4 |
-| skew over all tile flops | at most 100 ps | 112.9 ps at SS (missed), 80.7 ps at FF, flat | flat timing on array-final-4 |
-| stall to every tile clock-gate enable | within one cycle | setup +3.0 ps at SS, +408.0 ps at FF; hold +125.7 ps at FF, flat | flat timing on array-final-4 |
-| broadcast into the end columns | within one cycle | setup −44.5 ps (column 0, missed) and +86.6 ps (column 5) at SS, hold +49.6 ps at FF over all tiles, flat | flat timing on array-final-4 |
+| insertion delay to any tile flop | at most 595 ps | 625.5 ps at SS (missed), 409.9 ps at FF, flat | flat timing on array-final-5 |
+| skew over all tile flops | at most 100 ps | 90.8 ps at SS, 70.9 ps at FF, flat | flat timing on array-final-5 |
+| stall to every tile clock-gate enable | within one cycle | setup +36.7 ps at SS, +425.0 ps at FF; hold +130.2 ps at FF, flat | flat timing on array-final-5 |
+| broadcast into the end columns | within one cycle | setup −64.5 ps (column 0, missed) and +85.9 ps (column 5) at SS, hold +56.6 ps at FF over all tiles, flat | flat timing on array-final-5 |
 | tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 81,540 placed after the clock tree and repair | tile-synth-2, tile-eco-6 |
-| total cells | about 400,000 | 1,059,699 without fill and taps: 12 x 81,525 in the tiles and 81,399 in the top | array layout check on array-final-4 |
+| total cells | about 400,000 | 1,060,223 without fill and taps: 12 x 81,525 in the tiles and 81,923 in the top | array layout check on array-final-5 |
 | outline | about 1.5:1 | 694.656 x 478.656 um, 1.45:1 (the spine raised to 129.6 um) | array-place-7 |
 | tile utilization | 58% | 58.0% placed, 64% after the clock tree and hold repair | tile-eco-6 |
 | channels | at most 12 um between tiles | 10.368 um between tiles, 12.096 um between SRAM pairs; the spine's channels beside the SRAM row are 22.8 um | array-place-7 |
-| SLVT share | at most 28% of cells | 0.4% over the array (4,175 of 1,059,699 cells), 0.4% in the tile | array-final-4, tile-eco-6 |
-| layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile; nothing above M7 in the top | tile-eco-6, array-final-4 |
+| SLVT share | at most 28% of cells | 0.4% over the array (4,382 of 1,060,223 cells), 0.4% in the tile | array-final-5, tile-eco-6 |
+| layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile; nothing above M7 in the top | tile-eco-6, array-final-5 |
 | pin sides | ID and load west, forces east, AXI south | as specified | array-place-7 (pin script unchanged) |
-| static IR drop | 1% tile, 2% top | tile 0.19%; top 1.94% on VDD and 1.67% on VSS, at the column 1 tile tap | tile-eco-6, signoff_array_5 |
+| static IR drop | 1% tile, 2% top | tile 0.19%; top 1.74% on VDD and 1.47% on VSS | tile-eco-6, signoff_array_6 |
 | power | no limit | tile 18.0 mW at TT, activity of the tile bench's pairs run | tile-eco-6 |
 
 ## Status
@@ -95,61 +90,63 @@ Closed:
   25 ps past the clock tree stage's latest, scan chains (8 chains of 11,071
   to 11,078 flops), detailed route without markers (array-route-4), GDS
   with the tiles merged (array-final-4);
-- in the top's whole `signoff` run with `--record` (signoff_array_5, 8
-  jobs), lock, size, structure, design, placement, equiv, bench, crossings,
-  grid, coverage, gatesim, parasitics, corners, power, macros, rtl,
-  mutants, exceptions, constrained, sdc, lvs, routing, drc (7,061 s, the
-  last to end), levels and goals pass, 25 in all;
+- top (fifth pass): the ECO stage on the extracted routed top
+  (array-eco-3): the clock taps and leaves balanced again on the extracted
+  wires, the scan outputs buffered along their way, hold buffers taken off
+  paths that miss setup, repair of slew, setup and hold, and the whole top
+  routed again without markers; GDS with the tiles merged (array-final-5);
+- in the top's whole `signoff` run with `--record` (signoff_array_6, 8
+  jobs, 118 minutes, drc ending last after 6,655 s), lock, size,
+  structure, design, placement, equiv, bench, crossings, grid, coverage,
+  gatesim, parasitics, corners, power, macros, rtl, mutants, exceptions,
+  constrained, sdc, lvs, ir (1.74% on VDD, 1.47% on VSS), routing, drc,
+  levels and goals pass, 26 in all; the verdict is SIGNOFF OPEN;
 - own checks, each seen to fail on its bad input: floorplan check, scan
-  shift simulation through every chain at both levels, tile insertion
-  delay, skew, SLVT share and layers, the top's SLVT share and layers, flat
-  timing across the levels, and a four-state Icarus reset check at both
-  levels;
-- CI (`make ci`, 39 minutes from a fresh clone at commit 89a9e5e with an
-  empty HOME, ending without error, on a machine running other jobs). It
-  has not been run since the spine changed; the tile's floorplan check that
-  it runs passed on the unchanged tile, and the top's floorplan check
-  passed on array-place-7 (spine 129.60 um, channels between tiles 10.368
-  um, SRAM pin edges facing channels of at least 12.096 um).
+  shift simulation through every chain at both levels (the top's on
+  array-final-5), tile insertion delay, skew, SLVT share and layers, the
+  top's SLVT share and layers, flat timing across the levels (on
+  array-final-5: skew and the stall now meet their limits), and a
+  four-state Icarus reset check at both levels;
+- CI (`make ci`, 34 minutes from a fresh clone at commit b0f75c8 with an
+  empty HOME, ending without error, beside the top's `signoff` run).
 
-Open (each in `signoff/pending`):
-- signoff_array_5 ends SIGNOFF FAIL: slack, clocks and electrical are open on their rows
+Open (each miss of a check stands in `signoff/pending` with its figure):
+- signoff_array_6: slack, clocks and electrical are open on their rows
   (`nbe_array:slack:*`, `nbe_array:clocks:*`,
-  `nbe_array:electrical:slew/*`); ir failed, although both rails now meet
-  the 2% limit (1.94% on VDD, 1.67% on VSS at the column 1 tile tap), on
-  its third item, since the VDD row from signoff_array_4 was still on the
-  list that the run read; the row has been taken off since, and `signoff
-  run --only ir` into a folder of its own then passed both items (1,431
-  s), which is a partial run and signs nothing off;
-- the top's ECO stage (`make array-eco`, repair on extracted parasitics and
-  full re-route) has not been run on a routed top, so nothing repairs the
-  top after its clock tree stage: the final stage reads the routed
-  database. In array-final-4 the stage's own extraction reads setup
-  −251.8 ps at SS at `scan_out[4]` (functional-mode output budget; the
-  chain ends lie far from their ports, 433 ps of slew there) and hold
-  −37.0 ps at FF, with 362 pins over the 150 ps slew limit;
-- the stall register, led by 150 ps, missed setup by 99.8 ps at global
-  route at the launch-register gates of columns 4 and 5, 340 um away
-  (array-groute-10). A lead of 250 ps (array-cts-20) left the atom-load
-  ports worse (−130.2 ps) and was taken back;
-- the clock reaches the tile clock pins about 450 ps after the port at SS
-  (tiles' flops about 700 ps against the 595 ps budget): every tile tap is
-  padded to that of column 0, behind 224 um of wire from the centre and two
-  repeaters. The spine taps are padded with BUFx4f chains and the west
-  ports' registers hang on the wire-heavy west line, which scale
-  differently between corners (port registers 95 ps early at SS and 68 ps
-  late at FF against the port budgets' reference in array-cts-20). A trunk
-  balanced by wire length, with wide wires on M6 and M7, is the next step;
-- flat timing (`flat_timing`, on array-final-4): insertion delay 625.0 ps
-  at SS (limit 595 ps; 417.3 ps at FF), skew 112.9 ps at SS (limit 100 ps;
-  80.7 ps at FF), broadcast setup −44.5 ps into column 0 at SS, setup
-  −260.7 ps at SS (`scan_out[4]`) and hold −42.8 ps at SS and −34.9 ps at
-  FF over the whole design; the stall now meets setup (+3.0 ps at SS).
-  In the third pass (array-final-3) these were 894.6 ps, 108.4 ps,
-  −267.4 ps and −152.5 ps for the stall;
-- `make signoff` has not been run whole in one command: in this session
-  every stage ran from an empty build folder, the tile and the top side by
-  side (times under Use);
+  `nbe_array:electrical:slew/*`). Setup misses by 56.9 ps at SS at 62
+  endpoints: the broadcast into tile 0 from the column 0 launch copy (its
+  select fans out to 41 muxes ahead of about 300 um of wire, 657 ps of data
+  in 600 ps), `u_ctrl/config_load` into the column 5 side registers across
+  the spine, and the atom-load ports, whose six hold buffers each the fast
+  corner needs. 54 pins miss the slew limit at SS (15 at TT, 23 at FF),
+  among them the configuration clock's leaf buffers; five port registers
+  of `u_id_in` stand 53.5 ps from the mean clock arrival (limit 47.05 ps),
+  late since the ECO gave their leaf a buffer for slew;
+- the ECO stage times the nets that it changes without wire (they have no
+  extracted parasitics until the re-route), so its repair's figures are
+  estimates: it ended at setup -38.7 ps, and the re-routed top read
+  -56.9 ps. Each round costs a full re-route (about 70 minutes);
+- the scan stage still leaves the scan outputs' port buffers where the
+  ports had been; the ECO stage mends it, the scan stage should;
+- the clock: every tile tap is padded to the latest, the spine taps with
+  chains of BUFx4f, and the west ports' registers hang on the wire-heavy
+  west line; cells and wires scale differently between corners, so the
+  fast corner needs hold buffers that cost setup at the slow corner, and
+  the 5% derates take about 10% of every clock path beyond the common
+  trunk. A trunk balanced by wire length, with wide wires on M6 and M7, is
+  the next step;
+- flat timing (`flat_timing`, on array-final-5): insertion delay 625.5 ps
+  at SS (limit 595 ps; 409.9 ps at FF) and setup -64.5 ps at SS, at the
+  broadcast into column 0; skew (90.8 ps at SS), the stall (+36.7 ps at
+  SS) and hold (+8.4 ps at SS, 0.0 ps at FF) meet their limits. On
+  array-final-4 these were 625.0 ps, -44.5 ps, 112.9 ps, +3.0 ps and
+  -42.8 ps;
+- `make signoff` has not been run whole in one command. By the stage times
+  under Use it would take about 7.7 hours from a clean checkout (the tile
+  to GDS, then the top from its clock tree stage through the ECO stage,
+  then the top's `signoff` run), longer than a working session here, whose
+  end stops every run; each stage has run from an empty build folder in
+  some pass;
 - the tile's skew is 59.3 ps against its 60 ps budget, and its 10,376 hold
   buffers (13% of its cells) sit mostly on scan links;
 - a reset of one edge with `test_mode` high trips the top's check on the
@@ -172,8 +169,8 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
     make tile        # tile through detailed placement, with its picture
     make array       # top through detailed placement, with its picture
     make tile-final  # tile to GDS and views (with the ECO stage)
-    make array-final # top to GDS (from the routed database)
-    make array-eco   # the top's ECO stage, repair and full re-route (not yet run, see Status)
+    make array-eco   # the top's ECO stage: repair on extracted parasitics, full re-route
+    make array-final # top to GDS (from the ECO stage's database)
     make own-checks  # every own check and its bad-input case
     make signoff     # both levels to GDS, signoff at each level, then the own checks
     python3 -m unittest discover -s model    # model tests
@@ -188,11 +185,16 @@ In the fourth pass the top, from its floorplan, took 21 minutes to the scan
 stage on 6 threads, 17 minutes for the clock tree stage, 17 minutes
 for the global route stage on 8 threads (most of it pin access), 57 minutes
 of detailed routing on 14 threads and 8 minutes for the final stage with
-GDS and picture. The tile's `signoff` run took 36 minutes on 4 jobs, the
-top's about two hours on 8 jobs, most of it in drc. `make array-eco`
-(repair on extracted parasitics, then the whole top routed again) has not
-been run; `array-final` reads the routed top. Flat timing needs about 12 GB
-for each corner.
+GDS and picture. In the fifth pass the ECO stage (`make CORES=8
+ROUTE_CORES=14 array-eco`, array-eco-3) took 85 minutes after the
+extraction, 66 of them in detailed routing on 14 threads. The tile's
+`signoff` run took 36 minutes on 4 jobs, the top's about two hours on 8
+jobs, most of it in drc. Flat timing needs about 12 GB for each corner and
+took about 25 minutes for both on 4 threads.
+After array-eco-3, `scripts/array_clock.tcl` and `scripts/array_eco.tcl`
+changed only so that the ECO stage reads the clock arrivals through the
+shared procedure instead of a copy of it (commit 66b449f); make sees
+them as changed and runs the top's clock tree stage and what follows again.
 The tile's build targets were marked up to date with `make -t` after the
 spine changed in `flow/settings.tcl`: the tile's floorplan stage, run again
 with the new setting, wrote a byte-identical database (see
