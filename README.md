@@ -128,6 +128,15 @@ Open (each miss of a check stands in `signoff/pending` with its figure):
   -56.9 ps. Each round costs a full re-route (about 70 minutes);
 - the scan stage still leaves the scan outputs' port buffers where the
   ports had been; the ECO stage mends it, the scan stage should;
+- next steps, each from a report of this pass: the scan outputs rebuilt in
+  the scan stage; `u_ctrl/config_load` copied for each column, and the
+  column 0 broadcast copy's select mux moved ahead of its launch register
+  or the copy placed beside its column (RTL changes, each with its report:
+  -50.9 and -56.9 ps in signoff_array_6); the tile taps split into one
+  buffer beside each tile's clock pin (tile 2's pin reads 141 ps of slew
+  at TT); the trunk and lines on M6 and M7 with wide wires, so that less
+  padding is needed; a second ECO round on the re-routed top, whose nets
+  then all have extracted parasitics;
 - the clock: every tile tap is padded to the latest, the spine taps with
   chains of BUFx4f, and the west ports' registers hang on the wire-heavy
   west line; cells and wires scale differently between corners, so the
