@@ -133,8 +133,8 @@ Open (each miss of a check stands in `signoff/pending` with its figure):
   column 0 broadcast copy's select mux moved ahead of its launch register
   or the copy placed beside its column (RTL changes, each with its report:
   -50.9 and -56.9 ps in signoff_array_6); the tile taps split into one
-  buffer beside each tile's clock pin (tile 2's pin reads 141 ps of slew
-  at TT); the trunk and lines on M6 and M7 with wide wires, so that less
+  buffer beside each tile's clock pin (tile 2's pin read 141 ps of slew
+  at TT on array-final-4); the trunk and lines on M6 and M7 with wide wires, so that less
   padding is needed; a second ECO round on the re-routed top, whose nets
   then all have extracted parasitics;
 - the clock: every tile tap is padded to the latest, the spine taps with
