@@ -113,7 +113,7 @@ build/%/10_eco.odb: build/%/10_route.odb build/%/10_route.spef $(call stamped,sc
 
 # The top's ECO stage repairs slew as well (array_eco.tcl), then routes the whole top again in a session of its own
 # (array_eco_route.tcl), since the incremental global router did not finish the repair's nets (run array-eco-1).
-build/nbe_array/10_eco_repair.odb: build/nbe_array/10_route.odb build/nbe_array/10_route.spef $(call stamped,scripts/array_eco.tcl flow/nbe_array/constraints.tcl)
+build/nbe_array/10_eco_repair.odb: build/nbe_array/10_route.odb build/nbe_array/10_route.spef $(call stamped,scripts/array_eco.tcl scripts/array_clock.tcl scripts/scan_outputs.tcl flow/nbe_array/constraints.tcl)
 	$(call stage,nbe_array,$<,array_eco,CORNERS="slow fast" SPEF=build/nbe_array/10_route.spef)
 
 build/nbe_array/10_eco.odb: build/nbe_array/10_eco_repair.odb $(call stamped,scripts/array_eco_route.tcl)
@@ -130,7 +130,7 @@ build/nbe_tile/11_final.png: build/nbe_tile/11_final.odb $(call stamped,scripts/
 
 # ARRAY BACK END
 # The tiles' chain list and Liberty views are inputs from here on: the chains are joined through the tiles, and the tree is balanced to the tiles' internal latency.
-build/nbe_array/7_scan.odb: build/nbe_array/6_place.odb build/nbe_tile/scan_chains.txt $(call stamped,scripts/array_scan.tcl scripts/scan_common.tcl)
+build/nbe_array/7_scan.odb: build/nbe_array/6_place.odb build/nbe_tile/scan_chains.txt $(call stamped,scripts/array_scan.tcl scripts/scan_common.tcl scripts/scan_outputs.tcl scripts/array_clock.tcl)
 	$(call stage,nbe_array,$<,array_scan)
 
 build/nbe_array/8_cts.odb: build/nbe_array/7_scan.odb $(TILE_VIEWS) $(call stamped,scripts/array_cts.tcl scripts/array_clock.tcl)

@@ -809,3 +809,17 @@ slack, clocks and electrical were open on their rows::
 The clock-pin slew item passes: the leaf of ``u_id_in`` and
 ``u_atom_store`` that read 155.7 ps at TT in signoff_array_5 has its buffer
 at its pins. That buffer is what left the five port registers late.
+
+Scan outputs in the scan stage
+------------------------------
+
+The ECO stage's rebuild of the scan outputs now lives in
+``scripts/scan_outputs.tcl``, which the scan stage calls as well, right after
+it moves the ports. array-scan-5 ran the scan stage so on array-place-7 in a
+folder of its own: 38 seconds, the same eight chains as array-scan-4, 32 of
+the ports' buffers taken out and 29 put in (four BUFx12f a chain, one for
+``scan_out[2]``), the net of ``scan_out[4]`` running from its chain's end
+buffer at (438.9, 180.6) um straight along the spine and down the channel at
+x = 461.4 um to its port. The procedure, called again on the routed
+database of array-eco-3, took out the 29 buffers and put the same 29 back.
+The run was not carried further; the next pass starts from it.

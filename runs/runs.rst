@@ -425,6 +425,16 @@ include taps and endcaps where the stage has them.
      - 0
      - 0
      - 1,060,223 cells over the array, 81,923 in the top
+   * - array-scan-5
+     - this commit
+     - top
+     - scan stage with the scan outputs rebuilt, on array-place-7, in a folder of its own; not carried further
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32 port buffers out, 29 in; chains as array-scan-4
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -435,4 +445,4 @@ array-scan-2, array-cts-8 to -14, array-groute-6, array-route-2, array-eco-1;
 third pass: tile-eco-6, array-place-6, array-scan-3, array-cts-15 and -16,
 array-groute-7, array-route-3, array-final-3; fourth pass: array-cts-17 to
 -21, array-groute-8 to -11, array-place-7, array-scan-4, array-route-4,
-array-final-4; fifth pass: array-eco-2 and -3, array-final-5).
+array-final-4; fifth pass: array-eco-2 and -3, array-final-5, array-scan-5).

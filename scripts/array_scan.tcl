@@ -207,6 +207,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts [format "scan output: %s at x = %.1f um, last flop %s at x = %.1f um, %.0f um away" $name [ord::dbu_to_microns $slot] [$last getName] [ord::dbu_to_microns $x] $leg]
 }
 
+# The ports' old buffers come out and each chain end is buffered along its way to its port (scan_outputs.tcl); the repair below then sees those wires.
+source scripts/array_clock.tcl
+source scripts/scan_outputs.tcl
+buffer_scan_outputs 60
+
 # SCAN ENABLE TREE
 # About 5,000 loads: the spine's flops and clock gates and the tiles' scan_en pins, in eight columns of twelve leaves of about fifty.
 scan_enable_tree 8 12

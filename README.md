@@ -126,10 +126,13 @@ Open (each miss of a check stands in `signoff/pending` with its figure):
   extracted parasitics until the re-route), so its repair's figures are
   estimates: it ended at setup -38.7 ps, and the re-routed top read
   -56.9 ps. Each round costs a full re-route (about 70 minutes);
-- the scan stage still leaves the scan outputs' port buffers where the
-  ports had been; the ECO stage mends it, the scan stage should;
-- next steps, each from a report of this pass: the scan outputs rebuilt in
-  the scan stage; `u_ctrl/config_load` copied for each column, and the
+- the scan stage left the scan outputs' port buffers where the ports had
+  been, and the ECO stage mended it in array-eco-3. The scan stage now
+  rebuilds them itself (`scripts/scan_outputs.tcl`, shared with the ECO
+  stage): run once on array-place-7 in a folder of its own (array-scan-5,
+  38 seconds, the same chains, 32 buffers out and 29 in), not yet carried
+  through a pass, so make runs the top again from its scan stage;
+- next steps, each from a report of this pass: `u_ctrl/config_load` copied for each column, and the
   column 0 broadcast copy's select mux moved ahead of its launch register
   or the copy placed beside its column (RTL changes, each with its report:
   -50.9 and -56.9 ps in signoff_array_6); the tile taps split into one
