@@ -426,7 +426,7 @@ include taps and endcaps where the stage has them.
      - 0
      - 1,060,223 cells over the array, 81,923 in the top
    * - array-scan-5
-     - this commit
+     - fbdaa8b
      - top
      - scan stage with the scan outputs rebuilt, on array-place-7, in a folder of its own; not carried further
      - n/a

@@ -204,9 +204,10 @@ extraction, 66 of them in detailed routing on 14 threads. The tile's
 jobs, most of it in drc. Flat timing needs about 12 GB for each corner and
 took about 25 minutes for both on 4 threads.
 After array-eco-3, `scripts/array_clock.tcl` and `scripts/array_eco.tcl`
-changed only so that the ECO stage reads the clock arrivals through the
-shared procedure instead of a copy of it (commit 66b449f); make sees
-them as changed and runs the top's clock tree stage and what follows again.
+changed so that the ECO stage reads the clock arrivals through the shared
+procedure instead of a copy of it (commit 66b449f), and the scan stage
+rebuilds the scan outputs (commit fbdaa8b, run once as array-scan-5); make
+sees these as changed and runs the top again from its scan stage.
 The tile's build targets were marked up to date with `make -t` after the
 spine changed in `flow/settings.tcl`: the tile's floorplan stage, run again
 with the new setting, wrote a byte-identical database (see
