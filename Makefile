@@ -165,8 +165,9 @@ build/nbe_array/10_trim_repair.odb: build/nbe_array/10_eco.odb build/nbe_array/1
 	$(call stage,nbe_array,$<,array_trim,CORNERS="slow fast" SPEF=build/nbe_array/10_eco.spef FLAT_REPORT=$(TRIM_FLAT))
 
 # The trimmed top is routed again whole, as the ECO stage's is: routed incrementally, it kept 720 markers in the spine (array-trim-3).
+# Its clock nets keep the wires that the trim did not remove (KEEP_CLOCK_WIRES), so that the clock stays as the trim balanced it.
 build/nbe_array/10_trim.odb: build/nbe_array/10_trim_repair.odb $(call stamped,scripts/array_eco_route.tcl)
-	$(call stage,nbe_array,$<,array_eco_route,OUTPUT=$@ ROUTE_THREADS=$(ROUTE_CORES))
+	$(call stage,nbe_array,$<,array_eco_route,OUTPUT=$@ KEEP_CLOCK_WIRES=1 ROUTE_THREADS=$(ROUTE_CORES))
 
 # The final stage reads the trimmed top; ARRAY_FINAL_SOURCE=10_eco takes the ECO's re-routed database as it stands
 # (array-eco-2 was the first ECO run through to a final stage), and ARRAY_FINAL_SOURCE=10_route the routed top without repair.

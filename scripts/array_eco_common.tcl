@@ -42,37 +42,37 @@ proc slew_violations {} {
 
 # CLOCK NET SLEW
 # A clock net whose load pins see more than clock_slew (ps, slow corner) has its driver moved to the centre of its loads when it stands more than clock_reach (um) from them, or sized up when it does not. Nets that drive tiles or SRAMs are left to the balance. An added buffer would have mended slew too, but it makes its leaf later: on array-final-5 the five port registers of such a leaf stood 53.5 ps after the mean clock arrival (limit 47.05 ps, run signoff_array_6), and the balance had no delay to take out ahead of them. The check runs again after the balance, whose delay chains change the nets above the leaves: the configuration clock's leaf buffers saw up to 172.6 ps at FF (signoff_array_6).
-set clock_slew 75.0
+# Sign-off limits clock-pin slew to 60 ps at TT. A clock leaf's slew is mostly its wire's, which the corners share (on array-eco-6's re-routed top a column 0 launch leaf read 74.5 ps at TT and 76.2 ps at SS), so the threshold at SS sits 5 ps under that limit.
+set clock_slew 55.0
 set clock_reach 20.0
 set clock_mended [dict create]
-# The timer lists the clock pins over clock_slew once its clock paths have that limit; the design's limit is set again afterwards.
+# Each clock net's slew is read at its load pins from the timer (slow corner, the worse edge). The procedure first asked the timer for the violators of a clock-path limit (set_max_transition -clock_path 75): the report kept the design's 150 ps for every pin, so it never named a clock net, on array-eco-6 and array-trim-4 alike, while array-final-7 had a leaf of u_bcast's column 0 launch registers at 139.6 ps at TT against sign-off's 60 ps (signoff_array_pre_7), and the ECO stage's re-routed top had leaves at up to 117.6 ps at TT.
+proc clock_net_slews {} {
+  global block clock_slew
+  set worst [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [input_loads $net] {
+      # The database keeps the escapes of the timer's names, so its name finds the pin.
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "clock slew: the timer has no pin $name"
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $clock_slew && (![dict exists $worst $net] || [dict get $worst $net] < $slew)} {
+        dict set worst $net $slew
+      }
+    }
+  }
+  return $worst
+}
 proc mend_clock_slew {stage} {
   global block clock_slew clock_reach clock_mended
-  set insts_by_name [dict create]
-  foreach inst [$block getInsts] {
-    dict set insts_by_name [string map {\\ ""} [$inst getName]] $inst
-  }
-  set_max_transition -clock_path $clock_slew [all_clocks]
-  utl::teeStringBegin
-  report_check_types -max_slew -violators -corner slow
-  set text [utl::teeStringEnd]
-  set_max_transition -clock_path 150 [all_clocks]
   set worst [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name limit slew]} continue
-    set inst_name [string map {\\ ""} $inst_name]
-    if {![dict exists $insts_by_name $inst_name]} {
-      error "$stage: pin $inst_name/$pin_name of the slew report is not in the database"
-    }
-    set iterm [[dict get $insts_by_name $inst_name] findITerm $pin_name]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    # The report also names data pins, such as the scan enable's, which the repair below takes; a net changed in an earlier call keeps its old wire until the re-route, so it is not judged again.
-    if {[$net getSigType] ne "CLOCK" || [dict exists $clock_mended $net]} continue
-    if {$limit < 1.0} {
-      set slew [expr {$slew * 1000.0}]
-    }
-    if {![dict exists $worst $net] || [dict get $worst $net] < $slew} {
+  dict for {net slew} [clock_net_slews] {
+    # A net changed in an earlier call keeps its old wire until the re-route, so it is not judged again.
+    if {![dict exists $clock_mended $net]} {
       dict set worst $net $slew
     }
   }

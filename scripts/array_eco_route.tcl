@@ -6,16 +6,23 @@ file mkdir $reports
 
 # ROUTING THE REPAIRED TOP AGAIN
 # The ECO's repair (array_eco.tcl) changes or moves thousands of cells. Their nets are not routed incrementally: the incremental global router had not finished 10,351 such nets after 45 minutes on one thread (run array-eco-1). Every signal and clock wire is removed instead and the whole top is routed again as the global and detailed route stages route it (on the second pass 9 minutes of global routing and 28 of detailed routing). The grid's special wires stay.
+# With KEEP_CLOCK_WIRES set (the trim's re-route), clock nets keep whatever wires they still have: the trim removes the wires of the clock nets that it changed, and the rest are those that its balance and its hold repair were judged on.
+set keep_clock [expr {[info exists ::env(KEEP_CLOCK_WIRES)] && $::env(KEEP_CLOCK_WIRES)}]
 set removed 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {$keep_clock && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    incr kept
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr removed
   }
 }
-puts "eco route: wires of $removed nets removed"
+puts "eco route: wires of $removed nets removed, $kept clock nets keep theirs"
 
 # GLOBAL ROUTE, as the global route stage (array_global_route.tcl)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer

@@ -29,6 +29,16 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+proc clock_net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+}
+# The pins of each routed clock net, so that the nets which this stage changes can lose their wires (CLOCK WIRES below).
+set clock_pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    dict set clock_pins_before [$net getName] [clock_net_pins $net]
+  }
+}
 
 # TILE TAPS BY FLAT TIMING
 # The top times each tile from its Liberty view, whose clock tree path is one figure for every tile, while the tile's own tree is faster or slower with the slew and wire at its clock pin. Flat timing, every tile as its routed netlist with its SPEF, is what the insertion-delay and skew limits are measured on, so each tile tap is delayed here by what flat timing of the re-routed top (FLAT_REPORT, slow corner) puts its tiles' latest flop ahead of the latest tile flop. A tap is delayed by the smaller offset of its two tiles, so that no tile becomes the latest. The delay buffers stand ahead of the tap's input (array_clock.tcl, delay_pin); their delay is measured across the chain after each round, from pin to pin, because the line net that they hang on is now estimated rather than extracted, and a count is taken up or down until the chain is within half a buffer of its offset.
@@ -153,8 +163,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "trim: $locked cells kept in place, $added new, $moved resized or moved"
+
+# CLOCK WIRES
+# The whole re-route after the trim keeps the wires of every clock net that the trim left as it was (array_eco_route.tcl with KEEP_CLOCK_WIRES): routed again, the clock wires that the trim had balanced on moved g_tile[3]'s clock pin from 350.3 to 373.5 ps (its net from 42.3 to 50.7 fF, slew at the pin from 97.9 to 165.6 ps), and the latest tile flop from 588.7 to 605.1 ps (array-final-7). A clock net loses its wire here when its pins, or the place or cell of an instance on it, changed; the re-route then routes it whole.
+set stale 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $clock_pins_before $name] || [dict get $clock_pins_before $name] ne [clock_net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr stale
+  }
+}
+puts "trim: wires of $stale changed clock nets removed, [llength [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" ? 1 : [continue]}}]] clock nets keep theirs"
 report_corners "before routing"
 
 # ROUTING
-# The trim's first trials routed only these nets, with every other wire kept: the detailed router stopped twice on DRT-1231 at a pin of an unchanged cell (u_bcast/g_column[1].launch_data[48]/SI), and after 64 iterations it ended with 720 markers in the spine (268 shorts, 177 end-of-line keep-outs, 94 spacing, 81 cut spacing), between the kept wires of the crowded spine channels. The trimmed top is therefore routed again whole, as the ECO stage's is (array_eco_route.tcl, run from the Makefile): the ECO stage's re-route came within 3 ps of its repair's estimate on this pass (array-eco-6).
+# The trim's first trials routed only these nets, with every other wire kept: the detailed router stopped twice on DRT-1231 at a pin of an unchanged cell (u_bcast/g_column[1].launch_data[48]/SI), and after 64 iterations it ended with 720 markers in the spine (268 shorts, 177 end-of-line keep-outs, 94 spacing, 81 cut spacing), between the kept wires of the crowded spine channels. The trimmed top is therefore routed again whole, as the ECO stage's is (array_eco_route.tcl, run from the Makefile): the ECO stage's re-route came within 3 ps of its repair's estimate on this pass (array-eco-6). The clock nets that the trim did not change keep their wires through that re-route (CLOCK WIRES above).
 write_db $build/10_trim_repair.odb
