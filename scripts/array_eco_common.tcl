@@ -52,7 +52,10 @@ proc clock_net_slews {} {
   set worst [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [input_loads $net] {
+    # Only leaves count: nets with register or clock-gate clock pins among their loads, which sign-off's limit is on. A repeater of the trunk or a line (one load, a buffer) moved to its load would only hand its wire to the net ahead of it: on a first trial of this stage two such repeaters on the west line, 118 and 153 um from their loads, were moved.
+    set loads [input_loads $net]
+    if {![llength [lmap iterm $loads {expr {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock] ? [continue] : 1}}]]} continue
+    foreach iterm $loads {
       # The database keeps the escapes of the timer's names, so its name finds the pin.
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       set pin [get_pins -quiet $name]
