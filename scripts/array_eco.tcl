@@ -42,22 +42,8 @@ constrain
 report_corners "constraints read again"
 
 # HOLD BUFFERS ON SETUP MISSES
-# Hold buffers were put in at the clock tree stage against placement estimates of the clock, which had the west line and the configuration clock late. Routed and extracted, some of them stand on paths that now miss setup: nine on each of the atom-load inputs that missed by up to 128.9 ps at SS (run signoff_array_5). Those on paths that miss setup are taken out, and the hold repair below puts back what the extracted clock needs.
-set hold_buffers {}
-foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[regexp {^((.*/)?hold[0-9]+)/Y$} [get_full_name $pin] -> inst]} {
-      lappend hold_buffers $inst
-    }
-  }
-}
-set hold_buffers [lsort -unique $hold_buffers]
-puts "hold buffers on paths that miss setup: [llength $hold_buffers]"
-# remove_buffers with no argument would take out every buffer, the clock tree too.
-if {[llength $hold_buffers] > 0} {
-  remove_buffers {*}$hold_buffers
-}
+# Hold buffers were put in at the clock tree stage against placement estimates of the clock, which had the west line and the configuration clock late. Routed and extracted, some of them stand on paths that now miss setup: nine on each of the atom-load inputs that missed by up to 128.9 ps at SS (run signoff_array_5). Those on paths that miss setup are taken out (array_eco_common.tcl), and the hold repair below puts back what the extracted clock needs.
+remove_setup_hold_buffers
 report_corners "after hold buffers out"
 
 # REPAIR ON EXTRACTED PARASITICS

@@ -108,3 +108,23 @@ proc mend_clock_slew {stage} {
   puts "$stage: [dict size $worst] clock nets over $clock_slew ps, $moved drivers moved, $sized sized up"
   detailed_placement
 }
+
+# HOLD BUFFERS ON SETUP MISSES
+# The hold buffers on paths that miss setup are taken out; the hold repair that follows puts back what the clock needs.
+proc remove_setup_hold_buffers {} {
+  set hold_buffers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[regexp {^((.*/)?hold[0-9]+)/Y$} [get_full_name $pin] -> inst]} {
+        lappend hold_buffers $inst
+      }
+    }
+  }
+  set hold_buffers [lsort -unique $hold_buffers]
+  puts "hold buffers on paths that miss setup: [llength $hold_buffers]"
+  # remove_buffers with no argument would take out every buffer, the clock tree too.
+  if {[llength $hold_buffers] > 0} {
+    remove_buffers {*}$hold_buffers
+  }
+}
