@@ -18,12 +18,6 @@ set slew_misses [slew_violations]
 puts "re-routed: $slew_misses pins over the slew limit"
 report_taps extracted "re-routed"
 
-# The resizer reports every change to the global router, which must be running before the first change.
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.05
-global_route -start_incremental
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -126,6 +120,13 @@ report_corners "estimates under the extraction"
 # HOLD BUFFERS ON SETUP MISSES, as in the ECO stage. On array-final-7 the stall missed setup into g_tile[0] by 10.9 ps (top) and 23.7 ps (flat timing) through three hold buffers ahead of its first branch (u_ctrl/hold91203, hold91204, hold91219, 93 ps at SS), which only u_ctrl's mirror registers need: clocked 128 ps after the stall register at FF, they kept 16.5 ps of hold, while every tile had 118 ps or more (flat timing at FF).
 remove_setup_hold_buffers
 report_corners "after hold buffers out"
+
+# The resizer reports every change to the global router, which must be running before its first change of a net; remove_buffers above must come before it, as in the ECO stage: run under the incremental router, it stopped with GRT-0703 (no routing segment at a pin), on the routing of the removed buffers' nets.
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.05
+global_route -start_incremental
 
 # REPAIR
 # Slew first, where the extracted wires miss the limit (on array-final-6 scan-enable nets in u_bcast column 1 and u_atom_store, up to 339 ps); then setup, then hold, as the ECO stage repairs.
