@@ -169,9 +169,19 @@ build/nbe_array/10_trim_repair.odb: build/nbe_array/10_eco.odb build/nbe_array/1
 build/nbe_array/10_trim.odb: build/nbe_array/10_trim_repair.odb $(call stamped,scripts/array_eco_route.tcl)
 	$(call stage,nbe_array,$<,array_eco_route,OUTPUT=$@ KEEP_CLOCK_WIRES=1 ROUTE_THREADS=$(ROUTE_CORES))
 
-# The final stage reads the trimmed top; ARRAY_FINAL_SOURCE=10_eco takes the ECO's re-routed database as it stands
-# (array-eco-2 was the first ECO run through to a final stage), and ARRAY_FINAL_SOURCE=10_route the routed top without repair.
-ARRAY_FINAL_SOURCE ?= 10_trim
+# TOUCH-UP
+# The trimmed top is extracted, and its last misses are mended on the routed database (array_touch.tcl): only the nets of the
+# cells that it adds, moves or resizes are routed again.
+build/nbe_array/10_trim.spef: build/nbe_array/10_trim.odb $(call stamped,scripts/extract.tcl)
+	LEVEL=nbe_array BUILD_DIR=build/nbe_array INPUT=$< OUTPUT=$@ SDC=constraints/nbe_array.func.sdc DONT_USE="$(DONT_USE)" \
+	  $(OPENROAD) scripts/extract.tcl > build/nbe_array/logs/10_trim_extract.log 2>&1 || (tail -20 build/nbe_array/logs/10_trim_extract.log; false)
+
+build/nbe_array/10_touch.odb: build/nbe_array/10_trim.odb build/nbe_array/10_trim.spef $(call stamped,scripts/array_touch.tcl scripts/array_eco_common.tcl scripts/array_clock.tcl flow/nbe_array/constraints.tcl)
+	$(call stage,nbe_array,$<,array_touch,CORNERS="slow fast" SPEF=build/nbe_array/10_trim.spef ROUTE_THREADS=$(ROUTE_CORES))
+
+# The final stage reads the touched-up top; ARRAY_FINAL_SOURCE=10_trim takes the trimmed top as it stands, ARRAY_FINAL_SOURCE=10_eco the ECO's
+# re-routed database (array-eco-2 was the first ECO run through to a final stage), and ARRAY_FINAL_SOURCE=10_route the routed top without repair.
+ARRAY_FINAL_SOURCE ?= 10_touch
 build/nbe_array/11_final.odb: build/nbe_array/$(ARRAY_FINAL_SOURCE).odb $(call stamped,scripts/final.tcl)
 	$(call stage,nbe_array,$<,final,CORNERS="slow fast")
 
@@ -184,13 +194,14 @@ build/nbe_array/final.gds: build/nbe_array/11_final.odb build/nbe_tile/final.gds
 build/nbe_array/11_final.png: build/nbe_array/11_final.odb $(call stamped,scripts/layout_image.py)
 	python3 scripts/layout_image.py build/nbe_array/11_final.def $@ $(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef build/nbe_tile/views/nbe_tile.lef
 
-.PHONY: array-scan array-cts array-groute array-route array-eco array-trim array-final
+.PHONY: array-scan array-cts array-groute array-route array-eco array-trim array-touch array-final
 array-scan: build/nbe_array/7_scan.odb
 array-cts: build/nbe_array/8_cts.odb
 array-groute: build/nbe_array/9_groute.odb
 array-route: build/nbe_array/10_route.odb
 array-eco: build/nbe_array/10_eco.odb
 array-trim: build/nbe_array/10_trim.odb
+array-touch: build/nbe_array/10_touch.odb
 array-final: build/nbe_array/final.gds build/nbe_array/11_final.png
 
 # TILE VIEWS

@@ -111,7 +111,7 @@ proc mend_clock_slew {stage} {
 
 # HOLD BUFFERS ON SETUP MISSES
 # The hold buffers on paths that miss setup are taken out; the hold repair that follows puts back what the clock needs.
-proc remove_setup_hold_buffers {} {
+proc setup_hold_buffers {} {
   set hold_buffers {}
   foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {
@@ -121,7 +121,10 @@ proc remove_setup_hold_buffers {} {
       }
     }
   }
-  set hold_buffers [lsort -unique $hold_buffers]
+  return [lsort -unique $hold_buffers]
+}
+proc remove_setup_hold_buffers {} {
+  set hold_buffers [setup_hold_buffers]
   puts "hold buffers on paths that miss setup: [llength $hold_buffers]"
   # remove_buffers with no argument would take out every buffer, the clock tree too.
   if {[llength $hold_buffers] > 0} {

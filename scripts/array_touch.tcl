@@ -1,0 +1,165 @@
+set ::clock_tree_built 1
+source scripts/load.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set_propagated_clock [all_clocks]
+source scripts/array_clock.tcl
+source scripts/array_eco_common.tcl
+
+# TOUCH-UP OF THE ROUTED TOP
+# The trim (array_trim.tcl) repairs the re-routed top on estimates and then routes it again whole, so its last figures are those of wires that it did not time. On the eighth pass its repair estimated setup -16.9 ps (scan_in[0] into g_tile[0], which no cell change mends) and hold +7.0 ps at SS, +5.0 ps at FF; the routed, extracted trim read setup -12.6 ps at SS on four endpoints (u_force_out/drain_force[5] from g_tile[0]), hold -4.6 ps at FF on two broadcast scan links and 37 pins over the slew limit at SS (final stage on 10_trim, array-final-8). This stage mends those last misses on the routed database with small margins and routes only the nets of the cells that it adds, moves or resizes; every other wire, the clock's included, stays as extracted. Routed so, the trim's 2,085 changed nets of the seventh pass kept 720 markers in the spine (array-trim-3): the few changes here are meant to stay far under that.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+constrain
+report_corners "routed"
+set slew_misses [slew_violations]
+puts "routed: $slew_misses pins over the slew limit"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Hold buffers on setup misses, as in the ECO stages. The pins on either side of each are noted first: once a buffer is gone, the net that joins them keeps a wire that does not reach them all, and loses it below.
+set hold_buffers [setup_hold_buffers]
+set joined_pins {}
+foreach name $hold_buffers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "touch-up: hold buffer $name is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend joined_pins [list [[$other getInst] getName] [[$other getMTerm] getName]]
+      }
+    }
+  }
+}
+puts "hold buffers on paths that miss setup: [llength $hold_buffers]"
+if {[llength $hold_buffers] > 0} {
+  remove_buffers {*}$hold_buffers
+}
+report_corners "after hold buffers out"
+
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.05
+global_route -start_incremental
+
+# Margins are small here, since only the changed nets are routed again: 10% on slew, 5 ps on setup and on hold.
+if {$slew_misses > 0} {
+  repair_design -slew_margin 10
+}
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+repair_hold 5 5
+report_corners "after repair"
+puts "after repair: [slew_violations] pins over the slew limit"
+
+# Cells that stood before keep their place while the new and resized ones are legalized.
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# A swap to another threshold voltage of the same cell at the same place keeps its wiring; every other change loses the wires of its nets.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
+set changed {}
+set removed_cells [llength $hold_buffers]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [list [[$inst getMaster] getName] {*}[$inst getLocation]] master x y
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] old_master old_x old_y
+  if {[footprint $master] ne [footprint $old_master] || $x != $old_x || $y != $old_y} {
+    lappend changed $inst
+  }
+}
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+}
+foreach pin $joined_pins {
+  lassign $pin inst_name mterm
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $mterm] getNet]
+  if {$net ne "NULL"} {
+    lappend nets $net
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "touch-up: $locked cells kept in place, $removed_cells removed, [llength $changed] new, changed or moved, [llength $nets] nets to route again"
+report_corners "before routing"
+global_route -end_incremental -congestion_report_file $reports/10_touch_congestion.rpt
+
+set_thread_count $::env(ROUTE_THREADS)
+# The detailed router can stop with DRT-1231 on a pin of a cell that did not change, once a new neighbour stands beside it (the seventh pass's trim, on u_bcast/g_column[1].launch_data[48]/SI, ten minutes in). The nets of that cell then lose their wire as well, are routed globally again, and the detailed route starts again, up to four times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/10_touch_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error "touch-up detailed route, attempt $attempt: $message"
+  }
+  # The database keeps the escapes of bus brackets in its names, as the router prints them.
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "touch-up detailed route: DRT-1231 names $pin, whose cell $inst_name is not in the database"
+  }
+  global_route -start_incremental
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "touch-up detailed route, attempt $attempt: DRT-1231 at $pin; $cleared nets of $inst_name routed again"
+  global_route -end_incremental
+}
+check_antennas
+if {![design_is_routed]} {
+  error "the array has unrouted nets after the touch-up"
+}
+
+write_db $build/10_touch.odb
