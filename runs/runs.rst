@@ -588,6 +588,66 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - 71 pins over the slew limit at SS; flat timing: insertion 605.1 ps, skew 109.4 ps
+   * - array-trim-5
+     - 308e92f
+     - top
+     - trial: the seventh pass's trim repeated with the clock wires kept through its re-route (on array-eco-6's database); flat timing only
+     - −19.4 (estimate)
+     - −22.9
+     - +7.8 at SS, +5.0 at FF (estimate)
+     - 0
+     - 0
+     - 10 clock nets routed again, 5,642 kept; flat timing: insertion 590.7 ps, skew 92.2 ps, stall −11.1 ps into tile 0
+   * - array-eco-7
+     - 709289f
+     - top
+     - ECO on array-route-8 with clock-net slew read from the timer, then whole re-route
+     - −41.6 (estimate); −79.2 re-routed
+     - −146.2 (estimate)
+     - +8.3 at SS, +5.0 at FF (estimate); −27.2 at FF re-routed
+     - 0
+     - 0
+     - 1,962 slew buffers, 7,012 hold buffers; 113 slew pins re-routed
+   * - array-trim-7
+     - b43cead
+     - top
+     - trim (taps padded 39.7, 19.3 and 19.3 ps), whole re-route keeping 5,631 unchanged clock nets' wires
+     - −16.9 (estimate, scan_in[0] into tile 0)
+     - −33.2
+     - +7.0 at SS, +5.0 at FF (estimate)
+     - 0
+     - 0
+     - 979 slew buffers, 7,269 hold buffers
+   * - array-final-8
+     - b43cead
+     - top
+     - final stage on array-trim-7; signoff_array_8 (stopped in drc)
+     - −12.6 (own extraction and signoff)
+     - −22.1
+     - −4.6 at FF (own), −4.1 in signoff
+     - 0
+     - 0
+     - 227,692 um²; 37 slew pins at SS; clock checks pass; flat: insertion 592.0 ps, skew 91.3 ps, stall −9.4 ps
+   * - array-touch-1
+     - 76e9bbd
+     - top
+     - touch-up on the routed array-trim-7: 148 nets routed again incrementally
+     - +2.9 (estimate)
+     - 0
+     - +11.1 at SS, +5.0 at FF (estimate)
+     - 0
+     - 0
+     - 48 slew buffers, 7,280 hold buffers; 13 slew pins left at SS
+   * - array-final-9
+     - 76e9bbd
+     - top
+     - final stage on array-touch-1; SIGNOFF_ARRAY_9_RESULT
+     - +6.4 (own extraction)
+     - 0
+     - +4.2 at FF (own)
+     - 0
+     - 0
+     - 227,700 um², 70%; 13 slew pins at SS (own report)
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
 (array-place-1), "Tile back end" (tile-route-1 to tile-route-3 and the ECO
@@ -601,4 +661,6 @@ array-final-4; fifth pass: array-eco-2 and -3, array-final-5, array-scan-5; sixt
 array-cts-22, array-groute-12, array-route-6, array-eco-4; the clean-checkout
 make signoff run of c2ff892: tile-eco-7, array-cts-23, array-groute-13,
 array-route-7, array-eco-5, array-final-6; seventh pass: tile-eco-8,
-array-route-8, array-eco-6, array-trim-1 to -4, array-final-7).
+array-route-8, array-eco-6, array-trim-1 to -4, array-final-7; eighth pass:
+array-trim-5, array-eco-7, array-trim-6 and -7, array-final-8, array-touch-1,
+array-final-9).

@@ -1,10 +1,14 @@
-# Procedures shared by the top's two ECO stages: the repair before the whole top is routed again (array_eco.tcl) and the trim of the re-routed top (array_trim.tcl).
+# Procedures shared by the top's ECO stages: the repair before the whole top is routed again (array_eco.tcl), the trim of the re-routed top (array_trim.tcl) and the touch-up of the trimmed, routed top (array_touch.tcl).
 
 # CONSTRAINTS ON EXTRACTED CLOCKS
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read: load.tcl reads it before any parasitics, so the pick came from a clock without wire. The SDC is read again on the extracted clock, and again after the balance below, each time followed by the parasitics, which a later read of the SDC leaves stale for the loads it sets. On array-final-5 the atom-load port register u_atom_store/load_valid was clocked 71 ps before sign-off's reference at SS, missed setup by 56.1 ps, and carried six hold buffers that this stage's repair had put in (run signoff_array_6).
+# The extraction is read ahead of the SDC as well: after placement estimates, which every stage makes before its repair, the SDC picked its reference on estimated clock wires. The touch-up stage of the eighth pass read setup +10.0 ps at scan_in[0] into g_tile[0] that way (reference clocked at 583.7 ps), and sign-off -0.5 ps (signoff_array_9); read with the extraction first, the same database gave -0.48 ps, as sign-off does.
 # The SDC sources the sign-off's procedures, which must be read at the global level.
 proc constrain {} {
   uplevel #0 {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(SPEF)
+    }
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     # The test ports as load.tcl sets them
