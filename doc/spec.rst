@@ -416,6 +416,55 @@ on array-final-5 reads +8.4 ps at SS and 0.0 ps at FF, at a scan link in the
 top's atom store. The paths that cross the boundary keep more: +56.6 ps on
 the broadcast and +130.2 ps on the stall at FF.
 
+Flat timing of the eighth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On array-final-9 (commit 76e9bbd, with the tile of tile-eco-8), whose
+trim kept the clock wires that it had balanced on through its re-route,
+flat timing (``scripts/flat_timing.tcl``, both routed netlists with their
+extractions) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - insertion delay to the latest tile flop
+     - 595 ps
+     - 592.0 ps (tile 10)
+     - 401.9 ps (tile 0)
+   * - skew over all tile flops
+     - 100 ps
+     - 91.3 ps
+     - 76.2 ps
+   * - stall setup, worst tile
+     - 0 ps
+     - +16.2 ps (tile 0)
+     - +407.6 ps
+   * - stall hold, worst tile
+     - 0 ps
+     - +287.9 ps
+     - +133.3 ps (tile 3)
+   * - broadcast setup, column 0 and column 5
+     - 0 ps
+     - +42.1 ps, +33.9 ps
+     - +427.3 ps, +445.3 ps
+   * - broadcast hold, worst tile
+     - 0 ps
+     - +161.3 ps
+     - +55.2 ps (column 5)
+   * - hold over the whole design
+     - 0 ps
+     - +11.0 ps
+     - +5.0 ps (a scan link in u_bcast column 5)
+
+Setup over the whole design misses by 21.1 ps at SS on ``scan_in[0]`` into
+tile 0, whose budget counts from the mean clock arrival of every register
+of the flat netlist, most of them in the tiles, and so from a later
+reference than in the top's own sign-off (-0.5 ps there, signoff_array_9).
+
 Power
 -----
 

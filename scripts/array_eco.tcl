@@ -48,16 +48,8 @@ report_corners "after hold buffers out"
 
 # REPAIR ON EXTRACTED PARASITICS
 # As the tile's ECO stage (eco.tcl), with the electrical repair first: the top's long nets across the spine and over the SRAM row are where routed slew can exceed the estimates. The resizer reports every change to the global router, which must be running for it. The changed top is routed again whole in a session of its own (array_eco_route.tcl): the incremental global router had not finished the 10,351 nets of the first pass's changes after 45 minutes on one thread (run array-eco-1).
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.05
-global_route -start_incremental
-# The electrical repair runs only where routed slew misses: over all nets under the incremental router it had not finished a pass in 18 minutes (array-groute-2).
-if {$slew_misses > 0} {
-  repair_design -slew_margin 25
-}
-repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffer_removal
+start_incremental_route
+repair_slew_setup $slew_misses 25 20
 repair_hold 15 5
 detailed_placement
 check_placement -verbose

@@ -135,3 +135,54 @@ proc remove_setup_hold_buffers {} {
     remove_buffers {*}$hold_buffers
   }
 }
+
+# PROCEDURES OF THE REPAIR ROUNDS
+# Each cell's master and place, to tell later which cells a round added, resized or moved.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $snapshot
+}
+
+# The resizer reports every change to the global router, which must be running before its first change of a net. remove_buffers must come before it: run under the incremental router, it stopped with GRT-0703 (no routing segment at a pin) on the routing of the removed buffers' nets (first run of the eighth pass's trim).
+proc start_incremental_route {} {
+  global min_layer max_layer
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M5 0.15
+  set_global_routing_layer_adjustment M6-M7 0.05
+  global_route -start_incremental
+}
+
+# Slew first, only where the extracted wires miss the limit (over all nets under the incremental router the electrical repair had not finished a pass in 18 minutes, array-groute-2), then setup.
+proc repair_slew_setup {slew_misses slew_margin setup_margin} {
+  if {$slew_misses > 0} {
+    repair_design -slew_margin $slew_margin
+  }
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
+}
+
+# Cells that stood before the round (snapshot) keep their place while the new and resized ones are legalized, so that their wires stay. Returns how many were kept.
+proc legalize_new_cells {snapshot} {
+  set locked 0
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $snapshot [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_connect
+  return $locked
+}

@@ -16,10 +16,7 @@ report_corners "routed"
 set slew_misses [slew_violations]
 puts "routed: $slew_misses pins over the slew limit"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [placement_snapshot]
 
 # Hold buffers on setup misses, as in the ECO stages. The pins on either side of each are noted first: once a buffer is gone, the net that joins them keeps a wire that does not reach them all, and loses it below.
 set hold_buffers [setup_hold_buffers]
@@ -45,39 +42,16 @@ if {[llength $hold_buffers] > 0} {
 }
 report_corners "after hold buffers out"
 
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.05
-global_route -start_incremental
+start_incremental_route
 
 # Margins are small here, since only the changed nets are routed again: 10% on slew, 5 ps on setup and on hold.
-if {$slew_misses > 0} {
-  repair_design -slew_margin 10
-}
-repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+repair_slew_setup $slew_misses 10 5
 repair_hold 5 5
 report_corners "after repair"
 puts "after repair: [slew_violations] pins over the slew limit"
 
 # Cells that stood before keep their place while the new and resized ones are legalized.
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    incr locked
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-global_connect
+set locked [legalize_new_cells $before]
 
 # A swap to another threshold voltage of the same cell at the same place keeps its wiring; every other change loses the wires of its nets.
 proc footprint {master} {

@@ -19,10 +19,7 @@ puts "re-routed: $slew_misses pins over the slew limit"
 report_taps extracted "re-routed"
 
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [placement_snapshot]
 proc clock_net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
 }
@@ -121,40 +118,16 @@ report_corners "estimates under the extraction"
 remove_setup_hold_buffers
 report_corners "after hold buffers out"
 
-# The resizer reports every change to the global router, which must be running before its first change of a net; remove_buffers above must come before it, as in the ECO stage: run under the incremental router, it stopped with GRT-0703 (no routing segment at a pin), on the routing of the removed buffers' nets.
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.05
-global_route -start_incremental
+start_incremental_route
 
 # REPAIR
 # Slew first, where the extracted wires miss the limit (on array-final-6 scan-enable nets in u_bcast column 1 and u_atom_store, up to 339 ps); then setup, then hold, as the ECO stage repairs.
-if {$slew_misses > 0} {
-  repair_design -slew_margin 25
-}
-repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffer_removal
+repair_slew_setup $slew_misses 25 20
 repair_hold 15 5
 report_corners "after repair"
 
 # Cells that stood before the repair keep their place while the new and resized ones are legalized, so that their wires stay.
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    incr locked
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-global_connect
+set locked [legalize_new_cells $before]
 
 # What the trim changed, for its record; the whole top is routed again after this stage.
 set added 0
