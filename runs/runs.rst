@@ -641,13 +641,13 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
    * - array-final-9
      - 76e9bbd
      - top
-     - final stage on array-touch-1; SIGNOFF_ARRAY_9_RESULT
+     - final stage on array-touch-1; signoff_array_9: SIGNOFF FAIL (slack -0.5 ps at scan_in[0], not on the pending list; electrical open), 27 checks pass
      - +6.4 (own extraction)
      - 0
      - +4.2 at FF (own)
      - 0
      - 0
-     - 227,700 um², 70%; 13 slew pins at SS (own report)
+     - 227,700 um², 70%; 13 slew pins at SS; flat: insertion 592.0 ps, skew 91.3 ps, stall +16.2 ps
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
 (array-place-1), "Tile back end" (tile-route-1 to tile-route-3 and the ECO

@@ -8,16 +8,46 @@ store to all tiles, each tile evaluates one pair against its stationary atom
 pairs, NBFIX, exclusions), and an adder tree reduces the streamed atom's
 force. Forces are bit-exact to the model in `model/`.
 
-![array after the trim stage's re-route, run array-final-7](runs/array_final_7.png)
+![array after the touch-up stage, run array-final-9](runs/array_final_9.png)
 
 The design is **not signed off**. The tile is routed to GDS and its whole
 `signoff` run ends SIGNOFF PASS (signoff_tile_5, and again signoff_tile_7
-in the seventh pass). The top's last whole
-`signoff` run (signoff_array_6 on array-final-5, fifth pass) ends SIGNOFF
-OPEN: setup -56.9 ps at SS on 62 endpoints, 54 pins over the 150 ps slew
-limit at SS and port-register skew 53.5 ps against 47.05 ps; flat timing on
-the same database puts the latest tile flop 625.5 ps after the clock port at
-SS (limit 595 ps) and misses the broadcast into column 0 by 64.5 ps.
+in the seventh pass, on the same tile sources).
+
+The top's last whole `signoff` run is signoff_array_9 (eighth pass,
+commit 76e9bbd, on array-final-9; 2026-12-23 from 04:08 UTC, 8 jobs,
+`--record`). It ends **SIGNOFF FAIL**: 27 checks pass, drc (53 minutes),
+lvs, ir, clocks (clock-pin slew and port skew now met), gatesim, bench,
+power and levels among them; slack fails by 0.5 ps at SS at one endpoint,
+`scan_in[0]` into tile 0 (hold is met at every corner), a miss that the
+pending list did not carry when the run started; electrical is open on
+its row with 13 pins over the 150 ps slew limit at SS (6 at TT, 3 at FF).
+The flow's own final report had read setup +6.4 ps at SS and hold
++4.2 ps at FF on the same database.
+Flat timing on the same database meets insertion delay (592.0 ps at SS
+against 595 ps), skew (91.3 ps against 100 ps), the stall (+16.2 ps at
+SS) and the broadcast (+33.9 ps at SS) into every tile, and hold at FF;
+its setup over the whole design misses by 21.1 ps at SS on the same
+`scan_in[0]` path, which flat timing times against a later mean clock
+arrival. Among the own checks on array-final-9 (`make CORES=6
+own-checks`, beside the sign-off run) only flat timing fails, on that
+figure; the scan shift simulations, layout checks, reset checks, the
+hand-off views of both levels with their read-back, and every bad-input
+case behave as expected.
+
+The eighth pass (commits 308e92f to 4fe25de, `runs/array_back_end.rst`,
+"Eighth pass") restarted from the seventh pass's routed top. The trim's
+whole re-route now keeps the wires of every clock net that the trim did
+not change, so the tile taps that it balances on flat timing stay as
+measured (the seventh pass's re-route had moved a tile clock pin by
+23 ps); clock-net slew is read from the timer at the leaves (the old
+reading never named a net); the trim takes hold buffers off paths that
+miss setup; and a touch-up stage mends the last misses on the routed
+database and routes only the nets that it changes. The constraint reading
+of the ECO stages was found to pick its port reference on estimated clock
+wires (+10.0 ps in the flow where sign-off reads -0.5 ps at `scan_in[0]`)
+and is fixed in 4fe25de, after this pass's runs: the next run of the ECO
+stages uses it.
 
 A whole `make signoff` run from a clean checkout of commit c2ff892
 (`make CORES=8 ROUTE_CORES=14 signoff`, 2026-12-22 14:12 to 18:28 UTC,
@@ -33,8 +63,7 @@ signoff_array_6. Of the own checks, only flat timing fails (insertion
 delay 594.6 ps at SS, met; skew 106.7 ps, missed). The hand-off views,
 their read-back and its damaged case pass through make. See
 `runs/array_back_end.rst`, "Whole make signoff run from a clean
-checkout". The targets table below still carries the fifth pass, which
-the recorded runs hold.
+checkout".
 
 The seventh pass (commits 92387f6 to dadc497, built from an empty build
 folder on 2026-12-22 from 19:20 UTC; `runs/array_back_end.rst`, "Seventh
@@ -54,42 +83,41 @@ flop from 577.6 to 605.1 ps), which is the next pass's target. The top's
 other checks (drc, lvs, ir and the rest) were not run on array-final-7;
 they last ran on array-final-6. Among the own checks on array-final-7
 only flat timing fails; the scan shift simulations, layout checks, reset
-checks, the views' read-back and every bad-input case pass. The table below still carries the fifth
-pass, which the last whole recorded run of the top (signoff_array_6)
-holds.
+checks, the views' read-back and every bad-input case pass.
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`: the tile's from its `signoff`
 run signoff_tile_5 on tile-eco-6 (built at commit b880621, whose tile
-sources are those of tile-eco-5), the top's from array-place-7 to
-array-route-4 (commit 581c4b6, whose top scripts and settings are those of
-40db674) and from the ECO stage and final stage array-eco-3 and
-array-final-5 (commit 72c46c9), its `signoff` run signoff_array_6 (commit
-c71606e) and its own checks on array-final-5, the bench figures from the
-bench run of commit c27ed9f.
+sources are those of tile-eco-5; signoff_tile_7 on tile-eco-8 repeated
+them), the top's from the eighth pass: array-final-9 (commit 76e9bbd, on
+array-route-8 of the seventh pass), its `signoff` run signoff_array_9
+and its own checks with tile-eco-8; the rows on outline, channels and pin
+sides from array-place-7, the bench figures from the bench run of commit
+c27ed9f.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-6, signoff_tile_5 |
-| clock, top | as above | setup −56.9 ps at SS (broadcast into tile 0, 62 endpoints), hold met at every corner; routed, extracted by `signoff` | array-final-5, signoff_array_6 |
+| clock, top | as above | setup −0.5 ps at SS at one endpoint (`scan_in[0]` into tile 0), hold met at every corner (+5.0 ps at FF); routed, extracted by `signoff` | array-final-9, signoff_array_9 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline) | bench workload |
 | tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile layout check on tile-eco-6 |
 | tile skew | 60 ps budget of the 100 ps | 59.3 ps at SS, 35.5 ps at FF | tile layout check on tile-eco-6 |
-| insertion delay to any tile flop | at most 595 ps | 625.5 ps at SS (missed), 409.9 ps at FF, flat | flat timing on array-final-5 |
-| skew over all tile flops | at most 100 ps | 90.8 ps at SS, 70.9 ps at FF, flat | flat timing on array-final-5 |
-| stall to every tile clock-gate enable | within one cycle | setup +36.7 ps at SS, +425.0 ps at FF; hold +130.2 ps at FF, flat | flat timing on array-final-5 |
-| broadcast into the end columns | within one cycle | setup −64.5 ps (column 0, missed) and +85.9 ps (column 5) at SS, hold +56.6 ps at FF over all tiles, flat | flat timing on array-final-5 |
+| insertion delay to any tile flop | at most 595 ps | 592.0 ps at SS, 401.9 ps at FF, flat | flat timing on array-final-9 |
+| skew over all tile flops | at most 100 ps | 91.3 ps at SS, 76.2 ps at FF, flat | flat timing on array-final-9 |
+| stall to every tile clock-gate enable | within one cycle | setup +16.2 ps at SS, +407.6 ps at FF; hold +133.3 ps at FF, flat | flat timing on array-final-9 |
+| broadcast into the end columns | within one cycle | setup +42.1 ps (column 0) and +33.9 ps (column 5) at SS, hold +55.2 ps at FF over all tiles, flat | flat timing on array-final-9 |
 | tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 81,540 placed after the clock tree and repair | tile-synth-2, tile-eco-6 |
-| total cells | about 400,000 | 1,060,223 without fill and taps: 12 x 81,525 in the tiles and 81,923 in the top | array layout check on array-final-5 |
+| total cells | about 400,000 | 1,051,995: 12 x 81,525 in the tiles and 73,695 in the top | array layout check on array-final-9 |
 | outline | about 1.5:1 | 694.656 x 478.656 um, 1.45:1 (the spine raised to 129.6 um) | array-place-7 |
 | tile utilization | 58% | 58.0% placed, 64% after the clock tree and hold repair | tile-eco-6 |
 | channels | at most 12 um between tiles | 10.368 um between tiles, 12.096 um between SRAM pairs; the spine's channels beside the SRAM row are 22.8 um | array-place-7 |
-| SLVT share | at most 28% of cells | 0.4% over the array (4,382 of 1,060,223 cells), 0.4% in the tile | array-final-5, tile-eco-6 |
-| layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile; nothing above M7 in the top | tile-eco-6, array-final-5 |
+| SLVT share | at most 28% of cells | 0.5% over the array (5,187 of 1,051,995 cells), 0.4% in the tile | array-final-9, tile-eco-6 |
+| layers | tile M1 to M5, top M1 to M7 | nothing above M5 in the tile; nothing above M7 in the top | tile-eco-6, array-final-9 |
+| slew | at most 150 ps (SDC); clock pins 60 ps at TT | top: 13 pins over at SS (worst 194.7 ps), 6 at TT, 3 at FF (missed); clock pins met | signoff_array_9 |
 | pin sides | ID and load west, forces east, AXI south | as specified | array-place-7 (pin script unchanged) |
-| static IR drop | 1% tile, 2% top | tile 0.19%; top 1.74% on VDD and 1.47% on VSS | tile-eco-6, signoff_array_6 |
+| static IR drop | 1% tile, 2% top | tile 0.19%; top 1.50% on VDD and 1.47% on VSS | tile-eco-6, signoff_array_9 |
 | power | no limit | tile 18.0 mW at TT, activity of the tile bench's pairs run | tile-eco-6 |
 
 ## Status
@@ -122,6 +150,13 @@ Closed:
   wires, the scan outputs buffered along their way, hold buffers taken off
   paths that miss setup, repair of slew, setup and hold, and the whole top
   routed again without markers; GDS with the tiles merged (array-final-5);
+- top (eighth pass): the trim's re-route keeps the unchanged clock
+  nets' wires, so flat timing on array-final-9 meets insertion delay,
+  skew, stall, broadcast and hold at SS and FF; a touch-up stage mends the
+  last misses on the routed database and routes only the nets that it
+  changes; in signoff_array_9, 27 checks pass, clocks (clock-pin slew,
+  port skew) and hold at every corner among them, with drc and lvs on the
+  touched-up layout;
 - in the top's whole `signoff` run with `--record` (signoff_array_6, 8
   jobs, 118 minutes, drc ending last after 6,655 s), lock, size,
   structure, design, placement, equiv, bench, crossings, grid, coverage,
@@ -138,6 +173,26 @@ Closed:
   empty HOME, ending without error, beside the top's `signoff` run).
 
 Open (each miss of a check stands in `signoff/pending` with its figure):
+- signoff_array_9 on array-final-9 (eighth pass): setup -0.5 ps at SS at
+  one endpoint, `scan_in[0]` into tile 0, whose port budget (450 ps from
+  the mean clock arrival) leaves about 190 ps for six SLVT BUFx12f
+  repeaters across the die; the flow read +10.0 ps there, because its
+  repair rounds picked the SDC's reference on estimated clock wires
+  (fixed in 4fe25de, for the next run). 13 pins over the 150 ps slew
+  limit at SS (6 at TT, 3 at FF), worst 194.8 ps at
+  `u_atom_store/place70322/A`: nets between cells in the channels of the
+  west SRAM row, routed on M2 and M3 for up to 38 um along the row's edge
+  (27 to 33 fF over 60 to 85 um), which the resizer cannot buffer, having
+  no rows over the SRAMs;
+- flat timing on array-final-9: setup over the whole design -21.1 ps at
+  SS on the same `scan_in[0]` path, timed against the flat netlist's later
+  mean clock arrival; insertion delay, skew, stall, broadcast and hold
+  meet their limits at SS and FF;
+- the ECO stage's whole re-route still moves the clock that its balance
+  and hold repair were judged on (array-eco-7: setup -41.6 ps estimated,
+  -79.2 ps re-routed; hold -27.2 ps at FF), which the trim then makes
+  good; keeping the unchanged clock nets' wires there too is the next
+  step;
 - array-final-7 (seventh pass, signoff_array_pre_7, slack, clocks and
   electrical only): setup -29.1 ps at SS at 7 endpoints (g_tile[0]
   `sf_data` into `u_force_out/drain_force`, the `u_id_in` clock-gate
