@@ -117,7 +117,7 @@ build/nbe_array/10_eco_repair.odb: build/nbe_array/10_route.odb build/nbe_array/
 	$(call stage,nbe_array,$<,array_eco,CORNERS="slow fast" SPEF=build/nbe_array/10_route.spef)
 
 build/nbe_array/10_eco.odb: build/nbe_array/10_eco_repair.odb $(call stamped,scripts/array_eco_route.tcl)
-	$(call stage,nbe_array,$<,array_eco_route,ROUTE_THREADS=$(ROUTE_CORES))
+	$(call stage,nbe_array,$<,array_eco_route,KEEP_CLOCK_WIRES=1 ROUTE_THREADS=$(ROUTE_CORES))
 
 build/nbe_tile/11_final.odb: build/nbe_tile/10_eco.odb $(call stamped,scripts/final.tcl)
 	$(call stage,nbe_tile,$<,final,CORNERS="slow fast")

@@ -16,6 +16,10 @@ report_corners "routed"
 set slew_misses [slew_violations]
 puts "routed: $slew_misses pins over the slew limit"
 
+# Cells and routed clock nets before the stage's edits, so that the clock nets that it leaves as they are keep their wires through its re-route (CLOCK WIRES below).
+set before [placement_snapshot]
+set clock_pins_before [clock_wire_snapshot]
+
 # CLOCK ON EXTRACTED PARASITICS
 # The tree was balanced on global-route estimates. Extracted, the routed top of array-route-4 had the configuration clock's registers 122 ps later than the core clock's at SS (means over each clock's register pins in run signoff_array_5), which cost the table writes from the configuration registers into the parameter SRAMs 89 ps of setup and gave the core-to-configuration paths their hold misses; one leaf of 14 registers of the neighbor-list input and the atom store, whose buffer stood away from them, had 155.7 ps of slew at their clock pins at TT (limit 60 ps), and the port registers on it stood 48.6 ps from the mean at FF (limit 47.05 ps). The balance of the global route stage (array_clock.tcl, balance_taps) is run again here on the extracted wires, leaves included. The shared procedures measure on the extracted parasitics as they stand. Nets that the balance adds or changes have no extracted parasitics and are timed without wire; the whole top is routed and extracted again after this stage.
 source scripts/array_clock.tcl
@@ -57,5 +61,8 @@ global_connect
 report_corners "after repair"
 puts "after repair: [slew_violations] pins over the slew limit on the old wires and estimates"
 report_design_area
+
+# CLOCK WIRES (array_eco_common.tcl): the clock nets that the balance, the slew mending and the repair changed lose their wires; the others keep them through the whole re-route (KEEP_CLOCK_WIRES), since the re-route of array-eco-7, clock included, read hold -27.2 ps at FF against the repair's +5.0 ps.
+remove_changed_clock_wires $before $clock_pins_before eco
 
 write_db $build/10_eco_repair.odb

@@ -186,3 +186,43 @@ proc legalize_new_cells {snapshot} {
   global_connect
   return $locked
 }
+
+# CLOCK WIRES THROUGH THE RE-ROUTES
+# The whole re-route after a repair round keeps the wires of every clock net that the round left as it was (array_eco_route.tcl with KEEP_CLOCK_WIRES). Routed again, the clock wires that the seventh pass's trim had balanced on moved g_tile[3]'s clock pin from 350.3 to 373.5 ps (its net from 42.3 to 50.7 fF, slew at the pin from 97.9 to 165.6 ps) and the latest tile flop from 588.7 to 605.1 ps (array-final-7); kept, the eighth pass's trim held its tiles within 8 ps of what it had balanced on (array-final-8).
+proc clock_net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+}
+# The pins of each routed clock net, before the round's edits.
+proc clock_wire_snapshot {} {
+  set snapshot [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      dict set snapshot [$net getName] [clock_net_pins $net]
+    }
+  }
+  return $snapshot
+}
+# A clock net loses its wire when its pins, or the place or cell of an instance on it, changed since the snapshots (placement_snapshot, clock_wire_snapshot); the re-route then routes it whole.
+proc remove_changed_clock_wires {placement clock_pins stage} {
+  set block [ord::get_db_block]
+  set stale 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $clock_pins $name] || [dict get $clock_pins $name] ne [clock_net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $placement [$inst getName]] || [dict get $placement [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      odb::dbWire_destroy [$net getWire]
+      incr stale
+    } else {
+      incr kept
+    }
+  }
+  puts "$stage: wires of $stale changed clock nets removed, $kept clock nets keep theirs"
+}

@@ -6,7 +6,7 @@ file mkdir $reports
 
 # ROUTING THE REPAIRED TOP AGAIN
 # The ECO's repair (array_eco.tcl) changes or moves thousands of cells. Their nets are not routed incrementally: the incremental global router had not finished 10,351 such nets after 45 minutes on one thread (run array-eco-1). Every signal and clock wire is removed instead and the whole top is routed again as the global and detailed route stages route it (on the second pass 9 minutes of global routing and 28 of detailed routing). The grid's special wires stay.
-# With KEEP_CLOCK_WIRES set (the trim's re-route), clock nets keep whatever wires they still have: the trim removes the wires of the clock nets that it changed, and the rest are those that its balance and its hold repair were judged on.
+# With KEEP_CLOCK_WIRES set (the ECO stage's and the trim's re-routes), clock nets keep whatever wires they still have: the repair round removes the wires of the clock nets that it changed, and the rest are those that its balance and its hold repair were judged on.
 set keep_clock [expr {[info exists ::env(KEEP_CLOCK_WIRES)] && $::env(KEEP_CLOCK_WIRES)}]
 set removed 0
 set kept 0

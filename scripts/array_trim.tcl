@@ -20,16 +20,8 @@ report_taps extracted "re-routed"
 
 
 set before [placement_snapshot]
-proc clock_net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
-}
 # The pins of each routed clock net, so that the nets which this stage changes can lose their wires (CLOCK WIRES below).
-set clock_pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    dict set clock_pins_before [$net getName] [clock_net_pins $net]
-  }
-}
+set clock_pins_before [clock_wire_snapshot]
 
 # TILE TAPS BY FLAT TIMING
 # The top times each tile from its Liberty view, whose clock tree path is one figure for every tile, while the tile's own tree is faster or slower with the slew and wire at its clock pin. Flat timing, every tile as its routed netlist with its SPEF, is what the insertion-delay and skew limits are measured on, so each tile tap is delayed here by what flat timing of the re-routed top (FLAT_REPORT, slow corner) puts its tiles' latest flop ahead of the latest tile flop. A tap is delayed by the smaller offset of its two tiles, so that no tile becomes the latest. The delay buffers stand ahead of the tap's input (array_clock.tcl, delay_pin); their delay is measured across the chain after each round, from pin to pin, because the line net that they hang on is now estimated rather than extracted, and a count is taken up or down until the chain is within half a buffer of its offset.
@@ -142,25 +134,8 @@ foreach inst [$block getInsts] {
 }
 puts "trim: $locked cells kept in place, $added new, $moved resized or moved"
 
-# CLOCK WIRES
-# The whole re-route after the trim keeps the wires of every clock net that the trim left as it was (array_eco_route.tcl with KEEP_CLOCK_WIRES): routed again, the clock wires that the trim had balanced on moved g_tile[3]'s clock pin from 350.3 to 373.5 ps (its net from 42.3 to 50.7 fF, slew at the pin from 97.9 to 165.6 ps), and the latest tile flop from 588.7 to 605.1 ps (array-final-7). A clock net loses its wire here when its pins, or the place or cell of an instance on it, changed; the re-route then routes it whole.
-set stale 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $clock_pins_before $name] || [dict get $clock_pins_before $name] ne [clock_net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    odb::dbWire_destroy [$net getWire]
-    incr stale
-  }
-}
-puts "trim: wires of $stale changed clock nets removed, [llength [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" ? 1 : [continue]}}]] clock nets keep theirs"
+# CLOCK WIRES (array_eco_common.tcl): the clock nets that the trim changed lose their wires; the others keep them through the whole re-route.
+remove_changed_clock_wires $before $clock_pins_before trim
 report_corners "before routing"
 
 # ROUTING
