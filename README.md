@@ -46,8 +46,11 @@ miss setup; and a touch-up stage mends the last misses on the routed
 database and routes only the nets that it changes. The constraint reading
 of the ECO stages was found to pick its port reference on estimated clock
 wires (+10.0 ps in the flow where sign-off reads -0.5 ps at `scan_in[0]`)
-and is fixed in 4fe25de, after this pass's runs: the next run of the ECO
-stages uses it.
+and is fixed in 4fe25de, after this pass's runs. Commits c777a2c (shared
+procedures, no change of behaviour) and d5aaceb (the ECO stage's re-route
+keeps the unchanged clock nets' wires too) came after them as well: the
+figures above come from the scripts of 76e9bbd, and the repair rounds of
+the current scripts have not yet been run through to a sign-off.
 
 A whole `make signoff` run from a clean checkout of commit c2ff892
 (`make CORES=8 ROUTE_CORES=14 signoff`, 2026-12-22 14:12 to 18:28 UTC,
