@@ -648,6 +648,17 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - 227,700 um², 70%; 13 slew pins at SS; flat: insertion 592.0 ps, skew 91.3 ps, stall +16.2 ps
+   * - array-eco-8
+     - d5aaceb
+     - top
+     - ECO on array-route-8 with the SDC read over the extraction, whole re-route keeping 2,702 unchanged clock nets' wires; the trim after it was cut by the session's end
+     - −41.9 (estimate); −54.0 re-routed
+     - −147.7 (estimate)
+     - +8.3 at SS, +5.0 at FF (estimate); −7.6 at FF re-routed
+     - 0
+     - 0
+     - 52 slew pins re-routed; flat: insertion 588.3 ps, skew 101.6 ps
+
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
 (array-place-1), "Tile back end" (tile-route-1 to tile-route-3 and the ECO
@@ -663,4 +674,4 @@ make signoff run of c2ff892: tile-eco-7, array-cts-23, array-groute-13,
 array-route-7, array-eco-5, array-final-6; seventh pass: tile-eco-8,
 array-route-8, array-eco-6, array-trim-1 to -4, array-final-7; eighth pass:
 array-trim-5, array-eco-7, array-trim-6 and -7, array-final-8, array-touch-1,
-array-final-9).
+array-final-9, array-eco-8).
