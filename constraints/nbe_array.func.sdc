@@ -57,10 +57,10 @@ set_output_delay {*}$core -max 375 [get_ports {fo_valid fo_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {fo_valid fo_data[*]}]
 
 # SCAN CHAINS
-# The chains carry no data while scan_en is held low, but their ports keep a budget like the spine's other ports.
-set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
+# The chains carry no data while scan_en is held low, but their ports keep a budget. Their pins are on the south edge, up to 304 um (the die margin and a tile row) from the chain ends at the spine, about 180 ps of repeated route at SS, so they take 150 ps less than the spine's edge ports.
+set_input_delay {*}$core -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # AXI4-LITE ON CFG_CLK

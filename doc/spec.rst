@@ -168,6 +168,42 @@ inside it, counted from the mean clock arrival at its registers.
 Minimum delays are 0 ps. The top's SDC times the same paths from the other
 side, and flat timing across both levels is the check that they agree.
 
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The top's ports count their external delay from the mean clock arrival at the
+top's registers as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - outside the top
+   * - ``id_*``
+     - west, at the spine
+     - 330 ps
+   * - ``ld_*``
+     - west, at the spine
+     - 470 ps
+   * - ``fo_*``
+     - east, at the spine
+     - 375 ps
+   * - ``axil_*``
+     - south, on ``cfg_clk``
+     - 1,035 ps
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 300 ps in ``func``, 1,600 ps in ``shift``
+
+The chains carry data only in the shift mode, but every input keeps a
+functional budget. The scan pins stand on the south edge, up to 304 um (the
+die margin and a tile row) from the chain ends at the spine. That route takes
+about 180 ps at SS through repeaters, so the scan ports get 150 ps less than
+the spine's edge ports. With 450 ps, the eighth pass missed setup by 0.5 ps
+at SS on ``scan_in[0]`` into tile 0 (signoff_array_9), where the route from
+the pin to tile 0 alone took 181 ps.
+
 Pipeline and latency
 --------------------
 

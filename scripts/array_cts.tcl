@@ -468,9 +468,9 @@ foreach port [get_ports -quiet {scan_en test_mode}] {
   unset_case_analysis $port
 }
 set test_inputs [get_ports -quiet {scan_en test_mode scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk] -max 450 $test_inputs
+set_input_delay {*}[at_mean_arrival clk] -max $scan_port_budget $test_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $test_inputs
-set_output_delay {*}[at_mean_arrival clk] -max 450 [get_ports scan_out[*]]
+set_output_delay {*}[at_mean_arrival clk] -max $scan_port_budget [get_ports scan_out[*]]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out[*]]
 set_false_path -setup -from [get_ports -quiet {scan_en test_mode}]
 # The chains' ends lie far from their ports at the array's edge, and only the shift mode, at 4 ns, times those paths.

@@ -16,9 +16,9 @@ proc constrain {} {
       unset_case_analysis $port
     }
     set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-    set_input_delay {*}[at_mean_arrival clk] -max 450 $test_inputs
+    set_input_delay {*}[at_mean_arrival clk] -max $scan_port_budget $test_inputs
     set_input_delay {*}[at_mean_arrival clk] -min 0 $test_inputs
-    set_output_delay {*}[at_mean_arrival clk] -max 450 [get_ports scan_out[*]]
+    set_output_delay {*}[at_mean_arrival clk] -max $scan_port_budget [get_ports scan_out[*]]
     set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out[*]]
     set_false_path -setup -from [get_ports {scan_en test_mode}]
     source flow/nbe_array/constraints.tcl

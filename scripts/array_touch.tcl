@@ -46,6 +46,69 @@ start_incremental_route
 
 # Margins are small here, since only the changed nets are routed again: 10% on slew, 5 ps on setup and on hold.
 repair_slew_setup $slew_misses 10 5
+
+# SLEW ON ROUTED CHANNEL NETS
+# repair_design judges a net by its own placement estimate, which reads about half the extracted capacitance on nets routed on M2 and M3 along the channels of the west SRAM row (27 to 33 fF over 60 to 85 um), so 13 pins stayed over the limit at SS after its repair (194.7 ps worst, signoff_array_9). Each net with a pin still over the limit gets a buffer halfway out from its driver, and the buffer drives the loads of the net's far half.
+set split_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slow_nets {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {[$net getSigType] ne "CLOCK" && $net ni $slow_nets} {
+      lappend slow_nets $net
+    }
+  }
+}
+set split_count 0
+foreach net $slow_nets {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign $driver driver_x driver_y
+  set reach 0
+  foreach load $loads {
+    lassign $load iterm x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2} {
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set buffer [odb::dbInst_create $block $split_buffer "slew_split_$split_count"]
+  set far_net [odb::dbNet_create $block "slew_split_${split_count}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm connect $far_net
+  }
+  $buffer setLocation [expr {round(($driver_x + $sum_x / [llength $far]) / 2)}] [expr {round(($driver_y + $sum_y / [llength $far]) / 2)}]
+  $buffer setPlacementStatus PLACED
+  incr split_count
+  puts "slew split of [$net getName] at [join [lmap value [$buffer getLocation] {ord::dbu_to_microns $value}]]: [llength $far] of [llength $loads] loads, [format %.1f [ord::dbu_to_microns $reach]] um from the driver"
+}
+puts "nets split for slew: $split_count; [slew_violations] pins over the slew limit after"
+if {$split_count > 0} {
+  repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+}
+
 repair_hold 5 5
 report_corners "after repair"
 puts "after repair: [slew_violations] pins over the slew limit"

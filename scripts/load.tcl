@@ -48,9 +48,9 @@ foreach port [get_ports -quiet {scan_en test_mode}] {
   unset_case_analysis $port
 }
 set test_inputs [get_ports -quiet {scan_en test_mode scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk] -max 450 $test_inputs
+set_input_delay {*}[at_mean_arrival clk] -max $scan_port_budget $test_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $test_inputs
-set_output_delay {*}[at_mean_arrival clk] -max 450 [get_ports scan_out[*]]
+set_output_delay {*}[at_mean_arrival clk] -max $scan_port_budget [get_ports scan_out[*]]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out[*]]
 # The scan enable and the test mode settle within a shift cycle of 4 ns, which the shift mode times, so the flow does not hold them to the core clock for setup.
 set_false_path -setup -from [get_ports -quiet {scan_en test_mode}]

@@ -16,16 +16,16 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# The chains are idle in the functional mode; their ports keep a budget like the spine's other ports.
+# The chains are idle in the functional mode; their ports on the south edge stand a tile row from the chain ends.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.30]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.30]
 
 [[timing.port]]
 name = ["*"]

@@ -14,6 +14,7 @@ set place_density 0.6
 # SCAN
 # The reset synchronizers keep their asynchronous flops, found by the stage names of nbe_reset_sync.
 set scan_exempt {*reset/first_stage* *reset/second_stage*}
+set scan_port_budget 300 ;# ps, as the functional-mode SDC's scan ports
 
 # MACROS
 # The tile's views: those of its clock tree stage up to the scan stage (TILE_VIEWS_DIR, set by the Makefile), the routed tile's from the clock tree stage on.

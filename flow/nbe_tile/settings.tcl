@@ -22,3 +22,4 @@ set macro_libs {slow {} typical {} fast {}}
 
 # SCAN
 set scan_exempt {}
+set scan_port_budget 450 ;# ps, the flow's test-port delay from the mean clock arrival
