@@ -10,37 +10,96 @@ take 7.98 mm\ :sup:`2` of die before any halo. What is seen at the ports
 is in "Naktong-NBE interface", and the floorplan and clock tree behind them
 are in "Naktong-NBE specification".
 
-Every figure names the run it comes from. Most come from the fifth layout
-pass of the top, array-final-5 (built at commit 72c46c9), its whole sign-off
-run signoff_array_6 (on the pending list of commit c71606e) and flat timing on
-array-final-5, with the tile of tile-eco-6 and its sign-off run
-signoff_tile_5. Where no record gave a figure we measured it on the
-database of array-final-5 with the two scripts named in section
-"How the figures were made". A new layout pass of the top is under way, so
-these figures will be replaced. Each one stands next to its run to make that
-easy.
+Every figure names the run it comes from. All of them come from the release
+run, one ``make signoff`` from a clean checkout of commit 59a94fc: the top's
+final database array-final-10, its sign-off run signoff_array_10, flat timing
+on array-final-10, and the tile of the same run, tile-eco-9, with its sign-off
+run signoff_tile_8. Where no report gave a figure we measured it on the
+databases of array-final-10 and tile-eco-9 with the two scripts named in
+section "How the figures were made". No figure is carried over from an earlier
+layout pass.
 
-The array is not signed off. signoff_array_6 ended SIGNOFF OPEN, with setup
-missed by 56.9 ps at SS at 62 endpoints, 54 pins over the 150 ps slew limit
-at SS, and five port registers 53.5 ps from the mean clock arrival against a
-limit of 47.05 ps. The latest tile flop is clocked 625.5 ps after
-the ``clk`` pin at SS against 595 ps (flat timing on array-final-5).
+Both levels pass the sign-off command. signoff_tile_8 ended SIGNOFF PASS with
+setup +14.9 ps at SS and hold +8.9 ps at FF. signoff_array_10 ended SIGNOFF
+PASS with 29 checks passing and five with nothing to judge, setup +6.5 ps at
+SS and hold +5.0 ps at FF. The project's own checks on the same databases
+passed too, apart from one item of flat timing on array-final-10: setup over
+the whole design at SS reads -5.9 ps at an atom load register (section
+"Clock at the interfaces"). The array is therefore not yet signed off. The
+latest tile flop is clocked 569.9 ps after the ``clk`` pin at SS, within the
+specification's 595 ps (flat timing on array-final-10).
 
 Views
 -----
 
-From array-final-5 we have the GDS with the tiles merged, the DEF, the
-routed netlist, the extracted SPEF and the constraints by mode
-(``constraints/nbe_array.func.sdc`` and ``constraints/nbe_array.shift.sdc``).
-No abstract (LEF) and no timing views (Liberty) of the array were written
-from array-final-5, so the chip has to take the pins and blockages from the
-DEF and the timing from the netlist and SPEF until they are.
+The release run wrote the hand-off views of both levels into one folder,
+``build/handoff``, from the final databases of array-final-10 and tile-eco-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - array
+     - tile
+   * - GDS, the array's with the tiles merged
+     - ``nbe_array.gds``
+     - ``nbe_tile.gds``
+   * - abstract (LEF)
+     - ``nbe_array.lef``
+     - ``nbe_tile.lef``
+   * - timing models (Liberty) at SS, TT and FF
+     - ``nbe_array_slow.lib``, ``nbe_array_typical.lib``,
+       ``nbe_array_fast.lib``
+     - ``nbe_tile_slow.lib``, ``nbe_tile_typical.lib``,
+       ``nbe_tile_fast.lib``
+   * - routed netlist
+     - ``nbe_array.v``
+     - ``nbe_tile.v``
+   * - netlist with taps, fillers and decaps
+     - ``nbe_array_physical.v``
+     - ``nbe_tile_physical.v``
+   * - parasitics, one SPEF for every corner
+     - ``nbe_array.spef``
+     - ``nbe_tile.spef``
+   * - constraints of the functional and scan shift modes
+     - ``nbe_array.func.sdc``, ``nbe_array.shift.sdc``
+     - ``nbe_tile.func.sdc``, ``nbe_tile.shift.sdc``
+
+The views check of the release run read every view back, at both levels and
+in both modes, and found no fault. The array's netlist, abstract and timing
+models have the 534 port bits of the RTL, the SPEF annotates every loaded
+net, both constraint files read without a warning, and the GDS places the
+twelve tiles with their layout. The chip should note four things:
+
+- The abstract has the 534 signal pins, the supply pins ``VDD`` and ``VSS``
+  on M7, and one obstruction on each layer from M1 to M7. The obstruction
+  runs from the south edge to ``y`` 476.303 um, so the top 2.353 um of the
+  block, where it has no shape, is not obstructed (section "Keep-outs and
+  halos").
+- The timing models carry 349 setup checks, 349 hold checks and 157
+  clock-to-output arcs at each corner, and no power. Their clock tree path
+  values at the clock pins are the earliest and latest register arrivals
+  (``clk`` 221.0 to 673.4 ps at SS), not the mean from which the port budgets
+  are counted (section "Clock at the interfaces").
+- The timing models give the cell an area of 149,800 um\ :sup:`2`, not the
+  block's 332,501 um\ :sup:`2`. The area must be taken from the abstract.
+- The SPEF writes one copy of a clock gate,
+  ``clone_1_u_regs/u_table_gate.icg``, and its output net
+  ``clonenet_1_u_regs/table_clock`` with a bare ``/`` in the name. Read onto
+  the database in OpenROAD, the ``/`` is taken as a hierarchy divider, and
+  that gate and the clock pins of two AXI4-Lite table registers are left
+  without parasitics (warnings STA-1648 and STA-1650 in the final stage and in
+  our sessions). The views check, which reads the SPEF with the netlist,
+  found every loaded net annotated, and so did sign-off on its own
+  extraction. The chip's timer should be checked for the same warnings.
 
 The kit has no layout for its SRAM models (``fakeram7_*``). Their cells in
 the GDS are empty, and sign-off took them as black boxes in DRC and LVS. The
-chip's DRC and LVS must do the same. The kit's DRC deck reports markers of
-classes that stock blocks break too (207,037 in signoff_array_6, none of any
-other class).
+chip's DRC and LVS must do the same. The kit's DRC deck reports only markers
+of the 17 rules that stock blocks break too (205,626 in signoff_array_10).
+On ASAP7 the sign-off command runs the deck on a fifth of the die's 10 um
+windows, 672 of 3,360 in signoff_array_10, so the rest of the block has not
+been through it.
 
 Outline and placement
 ---------------------
@@ -64,17 +123,17 @@ All 534 signal pins lie on the die edge. The west and east pins are on M4,
 the south pins on M5. Data pins are 0.084 x 0.024 um (M4) or 0.024 x 0.084
 um (M5). The ``clk`` pin and the eight ``scan_out`` pins are 0.270 um long on
 M5. The atom load and ID pins share the west edge around the spine's
-height, ``y`` 237.7 to 304.1 um, and the force pins stand on the east edge at
-``y`` 200.4 to 285.8 um. The AXI4-Lite group, ``cfg_clk`` and both resets
-sit at ``x`` 192.7 to 237.2 um on the south edge, and ``clk`` at the centre
+height, ``y`` 235.7 to 304.1 um, and the force pins stand on the east edge at
+``y`` 189.6 to 254.6 um. The AXI4-Lite group, ``cfg_clk`` and both resets
+sit at ``x`` 223.3 to 261.4 um on the south edge, and ``clk`` at the centre
 of that edge.
 
 The two tables below and the clearance table in section "Keep-outs and halos"
-were generated by ``scripts/pin_map.py`` from the DEF of array-final-5
+were generated by ``scripts/pin_map.py`` from the DEF of array-final-10
 (command in section "How the figures were made"). Positions are pin centres.
 A bus of up to eight bits lists every bit from bit 0.
 
-.. Generated by scripts/pin_map.py from the DEF of array-final-5.
+.. Generated by scripts/pin_map.py from the DEF of array-final-10.
 
 .. list-table::
    :header-rows: 1
@@ -92,42 +151,42 @@ A bus of up to eight bits lists every bit from bit 0.
      - atom load
      - input
      - 256
-     - y 237.660 to 273.468
-   * - west
-     - M4
-     - ``ld_valid``
-     - atom load
-     - input
-     - 1
-     - y 265.404
+     - y 235.740 to 273.180
    * - west
      - M4
      - ``ld_ready``
      - atom load
      - output
      - 1
-     - y 265.596
+     - y 245.724
    * - west
      - M4
-     - ``id_ready``
-     - ID stream
-     - output
+     - ``ld_valid``
+     - atom load
+     - input
      - 1
-     - y 266.652
+     - y 246.108
    * - west
      - M4
      - ``id_data[15:0]``
      - ID stream
      - input
      - 16
-     - y 267.420 to 304.092
+     - y 247.068 to 304.092
+   * - west
+     - M4
+     - ``id_ready``
+     - ID stream
+     - output
+     - 1
+     - y 248.508
    * - west
      - M4
      - ``id_valid``
      - ID stream
      - input
      - 1
-     - y 267.516
+     - y 248.700
    * - south
      - M5
      - ``scan_in[7:0]``
@@ -148,154 +207,154 @@ A bus of up to eight bits lists every bit from bit 0.
      - test
      - output
      - 8
-     - x 119.244, 119.724, 233.292, 347.820, 461.388, 461.868, 460.860, 575.436
-   * - south
-     - M5
-     - ``cfg_clk``
-     - clocks and resets
-     - input
-     - 1
-     - x 192.732
+     - x 119.244, 119.724, 240.300, 347.820, 461.388, 461.868, 460.860, 575.436
    * - south
      - M5
      - ``axil_wdata[31:0]``
      - AXI4-Lite
      - input
      - 32
-     - x 199.164 to 226.332
-   * - south
-     - M5
-     - ``axil_araddr[11:0]``
-     - AXI4-Lite
-     - input
-     - 12
-     - x 200.796 to 218.940
-   * - south
-     - M5
-     - ``cfg_rst_n``
-     - clocks and resets
-     - input
-     - 1
-     - x 210.300
-   * - south
-     - M5
-     - ``rst_n``
-     - clocks and resets
-     - input
-     - 1
-     - x 211.068
+     - x 223.260 to 239.580
    * - south
      - M5
      - ``axil_rdata[31:0]``
      - AXI4-Lite
      - output
      - 32
-     - x 211.260 to 222.012
+     - x 227.004 to 238.332
    * - south
      - M5
-     - ``test_mode``
-     - test
-     - input
-     - 1
-     - x 211.932
-   * - south
-     - M5
-     - ``axil_bresp[1:0]``
-     - AXI4-Lite
-     - output
-     - 2
-     - x 237.180, 215.292
-   * - south
-     - M5
-     - ``axil_awaddr[11:0]``
+     - ``axil_araddr[11:0]``
      - AXI4-Lite
      - input
      - 12
-     - x 215.772 to 221.052
+     - x 229.596 to 233.820
    * - south
      - M5
-     - ``axil_rresp[1:0]``
-     - AXI4-Lite
-     - output
-     - 2
-     - x 229.692, 216.060
-   * - south
-     - M5
-     - ``axil_bready``
-     - AXI4-Lite
+     - ``cfg_clk``
+     - clocks and resets
      - input
      - 1
-     - x 216.252
-   * - south
-     - M5
-     - ``axil_bvalid``
-     - AXI4-Lite
-     - output
-     - 1
-     - x 216.540
-   * - south
-     - M5
-     - ``axil_wvalid``
-     - AXI4-Lite
-     - input
-     - 1
-     - x 216.828
-   * - south
-     - M5
-     - ``axil_arvalid``
-     - AXI4-Lite
-     - input
-     - 1
-     - x 217.596
-   * - south
-     - M5
-     - ``axil_wready``
-     - AXI4-Lite
-     - output
-     - 1
-     - x 217.788
-   * - south
-     - M5
-     - ``axil_rready``
-     - AXI4-Lite
-     - input
-     - 1
-     - x 218.076
-   * - south
-     - M5
-     - ``axil_rvalid``
-     - AXI4-Lite
-     - output
-     - 1
-     - x 218.172
-   * - south
-     - M5
-     - ``axil_awvalid``
-     - AXI4-Lite
-     - input
-     - 1
-     - x 218.364
-   * - south
-     - M5
-     - ``axil_arready``
-     - AXI4-Lite
-     - output
-     - 1
-     - x 218.460
-   * - south
-     - M5
-     - ``axil_awready``
-     - AXI4-Lite
-     - output
-     - 1
-     - x 218.748
+     - x 231.132
    * - south
      - M5
      - ``axil_wstrb[3:0]``
      - AXI4-Lite
      - input
      - 4
-     - x 221.148, 219.516, 220.380, 220.188
+     - x 234.588, 234.108, 234.780, 233.436
+   * - south
+     - M5
+     - ``axil_rresp[1:0]``
+     - AXI4-Lite
+     - output
+     - 2
+     - x 261.372, 233.628
+   * - south
+     - M5
+     - ``axil_awaddr[11:0]``
+     - AXI4-Lite
+     - input
+     - 12
+     - x 234.204 to 236.988
+   * - south
+     - M5
+     - ``axil_rready``
+     - AXI4-Lite
+     - input
+     - 1
+     - x 235.164
+   * - south
+     - M5
+     - ``axil_rvalid``
+     - AXI4-Lite
+     - output
+     - 1
+     - x 235.644
+   * - south
+     - M5
+     - ``axil_arvalid``
+     - AXI4-Lite
+     - input
+     - 1
+     - x 235.740
+   * - south
+     - M5
+     - ``axil_bresp[1:0]``
+     - AXI4-Lite
+     - output
+     - 2
+     - x 259.644, 236.412
+   * - south
+     - M5
+     - ``axil_arready``
+     - AXI4-Lite
+     - output
+     - 1
+     - x 237.180
+   * - south
+     - M5
+     - ``cfg_rst_n``
+     - clocks and resets
+     - input
+     - 1
+     - x 237.564
+   * - south
+     - M5
+     - ``test_mode``
+     - test
+     - input
+     - 1
+     - x 237.756
+   * - south
+     - M5
+     - ``axil_bready``
+     - AXI4-Lite
+     - input
+     - 1
+     - x 238.140
+   * - south
+     - M5
+     - ``rst_n``
+     - clocks and resets
+     - input
+     - 1
+     - x 238.236
+   * - south
+     - M5
+     - ``axil_awvalid``
+     - AXI4-Lite
+     - input
+     - 1
+     - x 238.812
+   * - south
+     - M5
+     - ``axil_awready``
+     - AXI4-Lite
+     - output
+     - 1
+     - x 238.908
+   * - south
+     - M5
+     - ``axil_bvalid``
+     - AXI4-Lite
+     - output
+     - 1
+     - x 239.004
+   * - south
+     - M5
+     - ``axil_wvalid``
+     - AXI4-Lite
+     - input
+     - 1
+     - x 239.292
+   * - south
+     - M5
+     - ``axil_wready``
+     - AXI4-Lite
+     - output
+     - 1
+     - x 239.388
    * - south
      - M5
      - ``clk``
@@ -309,23 +368,23 @@ A bus of up to eight bits lists every bit from bit 0.
      - force output
      - output
      - 128
-     - y 200.412 to 285.756
-   * - east
-     - M4
-     - ``fo_valid``
-     - force output
-     - output
-     - 1
-     - y 269.724
+     - y 189.564 to 254.556
    * - east
      - M4
      - ``fo_ready``
      - force output
      - input
      - 1
-     - y 269.820
+     - y 204.732
+   * - east
+     - M4
+     - ``fo_valid``
+     - force output
+     - output
+     - 1
+     - y 205.020
 
-.. Generated by scripts/pin_map.py from the DEF of array-final-5.
+.. Generated by scripts/pin_map.py from the DEF of array-final-10.
 
 .. list-table::
    :header-rows: 1
@@ -362,9 +421,9 @@ Power pins and straps
 
 The block's supply pins are its M7 straps, which run north to south over the
 whole die. The chip grid must join every one of them, on both nets. The
-table was generated by ``scripts/pin_map.py`` from the DEF of array-final-5.
+table was generated by ``scripts/pin_map.py`` from the DEF of array-final-10.
 
-.. Generated by scripts/pin_map.py from the DEF of array-final-5.
+.. Generated by scripts/pin_map.py from the DEF of array-final-10.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +456,9 @@ whole die, M5 straps in the spine that line up with the tiles' M5 supply
 pins, and M1 and M2 rails in the rows. The tiles' own grid has M1 and M2
 rails and M5 straps.
 
-The array draws about 400 mA from ``VDD`` at TT (280.2 mW at 0.7 V,
-signoff_array_6) and about 380 mA at SS (238.5 mW at 0.63 V, our figure
-below), so 24 arrays draw about 9.6 A at TT.
+The array draws about 400 mA from ``VDD`` at TT (280.4 mW at 0.7 V,
+signoff_array_10) and about 380 mA at SS (238.7 mW at 0.63 V, our figure on
+array-final-10 below), so 24 arrays draw about 9.6 A at TT.
 
 Static IR drop
 --------------
@@ -424,27 +483,27 @@ chip's to budget.
      - 0.19% (worst rail)
      -
      - inside the tile, fed at its M5 pins
-     - signoff_tile_5 on tile-eco-6
+     - signoff_tile_8 on tile-eco-9
    * - top
      - 2.0%
-     - 1.74% (12.1 mV)
+     - 1.51% (10.5 mV)
      - 1.47% (10.3 mV)
-     - VDD at the column 1 tile clock tap (141.9, 239.5 um), VSS at the LJ
-       table (230.6, 239.1 um)
-     - signoff_array_6 on array-final-5
+     - VDD at the LJ table (230.6, 239.5 um), VSS at the 1-4 LJ table
+       (245.2, 239.1 um)
+     - signoff_array_10 on array-final-10
    * - both, added
      - 3.0%
-     - 1.93%
+     - 1.70%
      - 1.66%
      - an upper bound, since the two worst places differ
      -
 
-These analyses are static and at TT, the top's at 280.2 mW and 0.7 V and the
+These analyses are static and at TT, the top's at 280.4 mW and 0.7 V and the
 tile's at its own 18.0 mW. Sign-off fed every M7 strap as an ideal source
 along its whole length. SS was not analysed. Scaled by hand with our SS power
-(about 5% less current), the top's drop would be about 1.8% of 0.63 V on
-``VDD`` and 1.5% on ``VSS``. This is an estimate, and it leaves out the
-higher resistance of the wires at 100 C.
+on array-final-10 (about 5% less current), the top's drop would be about 1.6%
+of 0.63 V on both rails. This is an estimate, and it leaves out the higher
+resistance of the wires at 100 C.
 
 A chip grid feeds each strap only at its vias, so the straps add drop between
 them. A tile draws about 1.8 mW under each ``VDD`` strap over its 164.16 um
@@ -461,11 +520,12 @@ Routing layers
 --------------
 
 The top routes M1 to M7 and the tiles M1 to M5. The array layout check on
-array-final-5 found no shape above M7, so M8 and M9 are left to the chip over
-the whole block. M7 is not free. Besides the supply straps it carries
-34,734 um of the top's signal wire, against 402,571 um on M2, 486,591 um on
-M3, 331,055 um on M4, 196,939 um on M5 and 193,963 um on M6
-(signoff_array_6). The chip must not route on M1 to M7 inside the boundary.
+array-final-10 found no shape above M7 among its 2,568,631 routing shapes, so
+M8 and M9 are left to the chip over the whole block. M7 is not free. Besides
+the supply straps it carries 38,720 um of the top's signal wire, against
+362,812 um on M2, 498,023 um on M3, 347,901 um on M4, 192,635 um on M5 and
+234,301 um on M6 (signoff_array_10). The chip must not route on M1 to M7
+inside the boundary.
 
 The block was extracted with nothing above M7, so the coupling of the chip's
 M8 wires to the top's M7 wires is in none of our timing figures.
@@ -478,9 +538,9 @@ Apart from the pins and the wires that reach them, the block keeps every
 wire at least 1.7 um inside its boundary and every cell at least 2.16 um.
 The table gives the nearest wire centre line of each layer to each edge,
 over the supply nets and every signal net that is not a port's, generated by
-``scripts/pin_map.py`` from the DEF of array-final-5.
+``scripts/pin_map.py`` from the DEF of array-final-10.
 
-.. Generated by scripts/pin_map.py from the DEF of array-final-5.
+.. Generated by scripts/pin_map.py from the DEF of array-final-10.
 
 .. list-table::
    :header-rows: 1
@@ -496,41 +556,45 @@ over the supply nets and every signal net that is not a port's, generated by
      - 2.160
      - 2.376
    * - M2
-     - 1.809
+     - 1.773
      - 1.737
      - 2.100
      - 2.376
    * - M3
-     - 1.809
+     - 1.773
      - 1.737
      - 2.115
      - 2.376
    * - M4
-     - 1.881
-     - 1.884
+     - 1.845
+     - 2.076
      - 2.160
      - 2.376
    * - M5
-     - 2.124
-     - 2.137
+     - 2.364
+     - 2.076
      - 2.160
      - 2.353
    * - M6
-     - 2.124
-     - 2.960
+     - 2.364
+     - 4.860
      - 2.100
      - 9.012
    * - M7
-     - 2.320
+     - 3.024
      - 2.151
      - 6.960
      - 2.367
 
+A chip router that reads only the abstract can route in the strip along the
+north edge that the obstruction leaves free (section "Views"), so the chip
+must add a blockage there.
+
 The chip's own shapes need only the kit's spacing to these, so the halo
 around the block is set by the chip's access to the pins and not by the
-block. The block's DRC was run on the block alone. An abutting block, as the
-neighbor-list block on the west edge is meant to be, has not been checked
-against it.
+block. The block's DRC was run on the block alone, on a fifth of its
+windows. An abutting block, as the neighbor-list block on the west edge is
+meant to be, has not been checked against it.
 
 Inside the block the SRAMs keep a halo of 2.16 um and the channels between
 tiles are 10.368 um wide. These are the block's own and need nothing from the
@@ -539,7 +603,7 @@ chip.
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge and ``cfg_clk`` 154.6 um west
+``clk`` enters at the centre of the south edge and ``cfg_clk`` 116.2 um west
 of it. The constraints create both clocks at their pins with no source
 latency and time every path between them as a path between related clocks,
 with 28 ps of setup and 8 ps of hold uncertainty. The scan shift mode clocks
@@ -551,9 +615,9 @@ Insertion delay
 The table gives the clock arrival after the edge at the ``clk`` or
 ``cfg_clk`` pin, midway between its early and late arrival. The top's
 registers and the tile clock pins were measured by
-``scripts/integration_figures.tcl`` on array-final-5, with the parasitics of
-its final stage. The means agree with signoff_array_6 to 0.1 ps. The tile
-flops are from flat timing on array-final-5, with every tile as its routed
+``scripts/integration_figures.tcl`` on array-final-10, with the parasitics of
+its final stage. The means agree with signoff_array_10 to 0.1 ps. The tile
+flops are from flat timing on array-final-10, with every tile as its routed
 netlist and SPEF.
 
 .. list-table::
@@ -563,57 +627,64 @@ netlist and SPEF.
      - SS, ps
      - TT, ps
      - FF, ps
-   * - top's ``clk`` registers (8,639), mean
-     - 594.4
-     - 458.8
-     - 381.0
+   * - top's ``clk`` registers (8,715), mean
+     - 532.4
+     - 411.6
+     - 344.0
    * - top's ``clk`` registers, earliest to latest
-     - 426.3 to 670.3
-     - 340.7 to 536.6
-     - 276.9 to 461.0
+     - 232.5 to 629.1
+     - 195.9 to 497.0
+     - 177.3 to 424.8
    * - top's ``cfg_clk`` registers (402), mean
-     - 707.3
-     - 525.1
-     - 419.4
+     - 602.1
+     - 447.4
+     - 356.9
    * - top's ``cfg_clk`` registers, earliest to latest
-     - 674.8 to 773.6
-     - 497.0 to 569.8
-     - 393.1 to 451.6
+     - 590.9 to 683.3
+     - 437.3 to 510.4
+     - 347.0 to 409.1
    * - tile clock pins (12)
-     - 344.2 to 372.6
-     - 270.0 to 296.0
-     - 224.7 to 258.7
+     - 301.0 to 322.5
+     - 240.2 to 264.3
+     - 206.6 to 234.7
    * - tile flops (79,572), flat
-     - 534.7 to 625.5
+     - 486.1 to 569.9
      - not measured
-     - 339.0 to 409.9
+     - 320.4 to 386.7
 
 The specification's limit is 595 ps to any tile flop, to match the
-neighbor-list and force blocks. The latest tile flop misses it by 30.5 ps at
-SS (``g_tile[4].u_tile/pair_force/sf_valid``). The earliest of the top's
-``clk`` registers is the stall register at TT and FF, which is clocked ahead
-on purpose (specification, section "Clock tree"), and a flop of the
-configuration reset's synchronizer on ``clk`` at SS. The latest is a launch
-register of column 1 (``u_bcast/g_column[1].launch_data[350]``) at every
-corner.
+neighbor-list and force blocks. The latest tile flop
+(``g_tile[3].u_tile/pair_force/sf_valid``) is clocked 569.9 ps after the pin
+at SS, 25.1 ps inside the limit. The tile flops lie within 83.8 ps of each
+other at SS and 66.3 ps at FF, against the specification's skew of 100 ps.
+The earliest of the top's ``clk`` registers is a flop of the configuration
+reset's synchronizer on ``clk`` (``u_config_core_reset/second_stage``) at
+every corner, and the latest a launch register of column 1
+(``u_bcast/g_column[1].launch_data[441]``). The stall register is clocked
+ahead on purpose (specification, section "Clock tree"), 133.1 ps before the
+mean at SS (signoff_array_10).
 
 Clock at the interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The constraints count every port's external delay from the mean clock arrival
 at the block's registers of that clock (a reference register nearest the
-mean, ``u_bcast/g_column[0].side_config[198]`` for ``clk`` and
-``u_regs/g_config[8].value[7]`` for ``cfg_clk`` in signoff_array_6). The
-specification's budgets of 330 ps (ID stream), 470 ps (atom load), 375 ps
-(force output) and 1,035 ps (AXI4-Lite) therefore hold only if the chip
-clocks the registers on the other side of each interface at that mean, 594.4
-ps after the ``clk`` edge at the array's pin at SS. For the chip's clock
-tree, the ``clk`` pin is a sink with that much delay behind it, and the
-``cfg_clk`` pin one with 707.3 ps. Any skew that the chip leaves between its
+mean, ``u_force_out/g_entry[2].value[88]`` for ``clk`` and
+``u_regs/g_config[5].value[4]`` for ``cfg_clk`` in the hand-off constraints
+of array-final-10). The specification's budgets of 330 ps (ID stream), 470
+ps (atom load), 375 ps (force output), 1,035 ps (AXI4-Lite) and 300 ps (scan
+ports in the functional mode, specification, section "Top port budgets")
+therefore hold only if the chip clocks the registers on the other side of
+each interface at that mean, 532.4 ps after the ``clk`` edge at the array's
+pin at SS. For the chip's clock tree, the ``clk`` pin is a sink with that much
+delay behind it, and the ``cfg_clk`` pin one with 602.1 ps. Any skew that the chip leaves between its
 interface registers and these means comes out of the budgets.
 
-The port registers themselves stand close to the mean, apart from the ID
-stream's (``scripts/integration_figures.tcl`` on array-final-5):
+The port registers themselves stand close to the mean
+(``scripts/integration_figures.tcl`` on array-final-10). signoff_array_10
+puts every port register of ``clk`` within 23.8 ps of the mean at SS, against
+its limit of 47.05 ps, and every one of ``cfg_clk`` within 81.2 ps, against
+94.1 ps (``axil_rresp[1]`` is the latest).
 
 .. list-table::
    :header-rows: 1
@@ -625,31 +696,32 @@ stream's (``scripts/integration_figures.tcl`` on array-final-5):
      - FF, ps
    * - ID stream
      - 44 on ``clk``
-     - 588.6 to 647.1
-     - 467.4 to 511.9
-     - 398.5 to 434.4
+     - 518.3 to 534.8
+     - 407.5 to 421.3
+     - 346.4 to 358.0
    * - atom load
      - 258 on ``clk``
-     - 582.4 to 608.9
-     - 461.0 to 483.3
-     - 389.9 to 412.0
+     - 518.1 to 556.2
+     - 409.8 to 436.4
+     - 350.5 to 370.1
    * - force output
      - 117 on ``clk``
-     - 593.5 to 603.7
-     - 450.7 to 463.8
-     - 366.3 to 384.5
+     - 520.0 to 542.7
+     - 399.4 to 420.7
+     - 328.4 to 352.1
    * - AXI4-Lite
      - 102 on ``cfg_clk``
-     - 708.7 to 740.2
-     - 526.1 to 547.2
-     - 420.4 to 436.4
+     - 590.9 to 683.3
+     - 437.3 to 510.4
+     - 347.0 to 409.1
 
 With the budgets as given, the port paths have this slack, setup at SS and
-hold at FF (same script and database). signoff_array_6, on its own
-extraction, reads setup at -40.0 ps on the ID stream's inputs and -56.1 ps on
-the atom load's, and hold met on every port (worst +0.04 ps over the design
-at FF). Both setup misses are among its 62, which stand open on the slack
-row of the pending list.
+hold at FF (same script and database). signoff_array_10, on its own
+extraction, met setup and hold on every port. Its worst output paths are
++159.3 ps of setup at SS (``ld_ready``) and +58.0 ps of hold at FF
+(``axil_awready``). The scan ports are not in the table, but every path of
+the design has at least +6.5 ps of setup at SS in signoff_array_10, theirs
+included.
 
 .. list-table::
    :header-rows: 1
@@ -660,25 +732,33 @@ row of the pending list.
      - outputs, setup
      - outputs, hold
    * - ID stream
-     - -34.5 ps
-     - -0.9 ps
-     - +227.9 ps
-     - +180.3 ps
+     - +40.7 ps
+     - +42.4 ps
+     - +385.1 ps
+     - +87.1 ps
    * - atom load
-     - -50.7 ps
-     - +15.8 ps
-     - +147.6 ps
-     - +157.1 ps
+     - +25.0 ps
+     - +23.1 ps
+     - +150.3 ps
+     - +139.5 ps
    * - force output
-     - +45.3 ps
-     - +52.8 ps
-     - +141.1 ps
-     - +88.7 ps
+     - +32.3 ps
+     - +47.1 ps
+     - +191.0 ps
+     - +75.3 ps
    * - AXI4-Lite
-     - +381.4 ps
-     - +34.0 ps
-     - +439.8 ps
-     - +48.6 ps
+     - +454.2 ps
+     - +8.4 ps
+     - +468.1 ps
+     - +66.1 ps
+
+Flat timing on array-final-10 fails one item. It reads setup at -5.9 ps at
+SS at ``u_atom_store/load_word[119]``, a register that takes ``ld_data``
+straight from the pin. Flat timing counts the port delays from the mean over
+every register of the flat netlist, most of them the tiles', and that mean is
+later than the top's own, so an input path has less slack there than in the
+table above. The item stays failed, and the array stays not signed off,
+until flat timing passes.
 
 The configuration clock and its divider
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,7 +770,7 @@ coincide. There is no synchronizer between the two domains, so the pins'
 relative timing is a timing condition and not a matter of metastability.
 
 The paths between the domains leave this much slack
-(``scripts/integration_figures.tcl`` on array-final-5):
+(``scripts/integration_figures.tcl`` on array-final-10):
 
 .. list-table::
    :header-rows: 1
@@ -699,24 +779,23 @@ The paths between the domains leave this much slack
      - setup at SS, TT, FF
      - hold at SS, TT, FF
    * - ``clk`` to ``cfg_clk``
-     - +294.6, +421.2, +491.0 ps
-     - +8.4, +17.3, +18.6 ps
+     - +199.2, +413.8, +522.8 ps
+     - +23.9, +22.2, +19.3 ps
    * - ``cfg_clk`` to ``clk``
-     - -42.5, +257.0, +342.4 ps
-     - +158.4, +74.3, +13.7 ps
+     - +56.2, +326.1, +481.4 ps
+     - +131.6, +72.0, +15.9 ps
 
 A ``cfg_clk`` edge that reaches its pin later than the ``clk`` edge takes
-that time from the hold slack of ``clk`` to ``cfg_clk`` (8.4 ps at SS), and
+that time from the hold slack of ``clk`` to ``cfg_clk`` (19.3 ps at FF), and
 one that reaches it earlier takes it from the hold slack of ``cfg_clk`` to
-``clk`` (13.7 ps at FF). The chip must therefore deliver the ``cfg_clk``
-edge at its pin between 13.7 ps before and 8.4 ps after the ``clk`` edge at
-its pin, on top of the uncertainty that the constraints already take. The
-setup miss of ``cfg_clk`` to ``clk`` at SS (``u_regs/g_config[3].value[0]``
-into a column 5 side register, among the 62 misses of signoff_array_6) is
-the block's to close, and a late ``cfg_clk`` makes it worse.
+``clk`` (15.9 ps at FF). The chip must therefore deliver the ``cfg_clk``
+edge at its pin between 15.9 ps before and 19.3 ps after the ``clk`` edge at
+its pin, on top of the uncertainty that the constraints already take. A late
+``cfg_clk`` edge also comes out of the setup slack of ``cfg_clk`` to ``clk``,
+56.2 ps at SS, which is larger than that window.
 
 The divider must sit on the chip's ``clk`` tree, and its output must be
-balanced against the ``clk`` pin within that window. The two pins are 154.6
+balanced against the ``clk`` pin within that window. The two pins are 116.2
 um apart on the south edge, so a divider for each array beside that edge,
 clocked from the branch that feeds the ``clk`` pin, keeps the two paths
 short and alike. The AXI4-Lite master that drives the array must run on the
@@ -734,12 +813,12 @@ two-stage synchronizer in their own domain. The configuration reset also
 holds the core's run control, through a second synchronizer on ``clk``. What
 a reset of each domain alone does is given in "Naktong-NBE interface",
 section "Clocks and resets", and the order inside the array in the
-specification, section "Resets".
+specification, section "Reset".
 
 The constraints bound each reset pin by one period of its own clock, 941 ps
-and 1,882 ps, with the clock latency ignored and no hold check. signoff_array_6
-reads +910.5 ps and +1,845.1 ps of slack at SS, so the chip's reset nets need
-no timing closure beyond arriving within a period.
+and 1,882 ps, with the clock latency ignored and no hold check. Our session
+on array-final-10 reads +907.7 ps and +1,841.1 ps of slack at SS, so the
+chip's reset nets need no timing closure beyond arriving within a period.
 
 For the chip we ask:
 
@@ -763,8 +842,8 @@ The array has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, all on
 the south edge. Chains 0 to 3 run through the west half of the array and
 chains 4 to 7 through the east half. Chain 4h + t takes chain t of each of
 the six tiles in half h, then a share of the spine's scan flops. The chains
-are those of array-scan-4, carried unchanged through array-final-5, and the
-array scan shift simulation on array-final-5 passed all eight.
+are those of array-scan-9, carried through array-final-10, and the array scan
+shift simulation on array-final-10 passed all eight.
 
 .. list-table::
    :header-rows: 1
@@ -776,44 +855,44 @@ array scan shift simulation on array-final-5 passed all eight.
      - polarity
    * - 0
      - 0, 1, 3, 2, 4, 5 (tile chain 0)
-     - 1,129
-     - 11,071
-     - inverted
+     - 1,138
+     - 11,080
+     - true
    * - 1
      - 0, 1, 3, 2, 4, 5 (tile chain 1)
-     - 1,129
-     - 11,077
+     - 1,139
+     - 11,087
      - inverted
    * - 2
      - 0, 1, 3, 2, 4, 5 (tile chain 2)
-     - 1,130
-     - 11,078
-     - true
+     - 1,139
+     - 11,087
+     - inverted
    * - 3
      - 0, 1, 3, 2, 4, 5 (tile chain 3)
-     - 1,129
-     - 11,077
+     - 1,139
+     - 11,087
      - inverted
    * - 4
      - 7, 6, 8, 9, 11, 10 (tile chain 0)
-     - 1,129
-     - 11,071
+     - 1,139
+     - 11,081
      - inverted
    * - 5
      - 7, 6, 8, 9, 11, 10 (tile chain 1)
-     - 1,130
-     - 11,078
-     - true
+     - 1,139
+     - 11,087
+     - inverted
    * - 6
      - 7, 6, 8, 9, 11, 10 (tile chain 2)
-     - 1,129
-     - 11,077
+     - 1,139
+     - 11,087
      - inverted
    * - 7
      - 7, 6, 8, 9, 11, 10 (tile chain 3)
-     - 1,130
-     - 11,078
-     - true
+     - 1,139
+     - 11,087
+     - inverted
 
 ASAP7's scan flop has only an inverting output, so a chain with an odd count
 of inverting links inverts the data it shifts. The polarity in the table is
@@ -822,9 +901,9 @@ simulation.
 
 Shift runs at 250 MHz (4 ns) with ``scan_en`` and ``test_mode`` high, both
 clock pins at the shift clock and both resets held high. One load of the
-longest chain takes 11,078 cycles, 44.3 us. In the shift mode the constraints
-give every port 1.6 ns of external delay. signoff_array_6 reads setup
-+1,124.2 ps at SS in that mode and hold +8.4 ps at SS and +0.04 ps at FF.
+longest chain takes 11,087 cycles, 44.3 us. In the shift mode the constraints
+give every port 1.6 ns of external delay. signoff_array_10 reads setup
++1,223.7 ps at SS in that mode and hold +17.1 ps at SS and +5.0 ps at FF.
 Capture is timed in the shift mode at 4 ns as well. Capture at the
 functional rate (at-speed test) is not part of the constraints.
 
@@ -833,28 +912,28 @@ Power
 
 The power of one array is the sum of the top's own cells, its seven SRAMs
 and its twelve tiles. The top's cells were annotated with the activity of the
-bench's sustained workload run as signoff_array_6 recorded it. The run lasts
+bench's sustained workload run as signoff_array_10 recorded it. The run lasts
 4,119 cycles. In cycles 1,293 to 4,055 it streams 2,208 ID words (12 pairs in
 every unstalled cycle, 9.81 on average), and the rest resets the array,
 loads atoms and registers and drains the last records. The tiles' timing views
 carry no power, so sign-off takes each tile's power from the tile's own run
-(signoff_tile_5, on the tile bench's ``pairs`` run of 3,215 slots in 3,566
+(signoff_tile_8, on the tile bench's ``pairs`` run of 3,215 slots in 3,566
 cycles without a stall). We measured SS and FF the same way, the top on
-array-final-5 and the tile on tile-eco-6, each with its sign-off run's
+array-final-10 and the tile on tile-eco-9, each with its sign-off run's
 activity file (``scripts/integration_figures.tcl``).
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - TT, signoff_array_6
+     - TT, signoff_array_10
      - TT, ours
      - SS, ours
      - FF, ours
    * - top's own cells
-     - 24.9 mW
-     - 23.3 mW
-     - 19.8 mW
+     - 25.1 mW
+     - 23.4 mW
+     - 20.0 mW
      - 30.5 mW
    * - seven SRAMs, the kit's Liberty
      - 21.0 mW
@@ -868,31 +947,32 @@ activity file (``scripts/integration_figures.tcl``).
      - 18.1 mW
    * - twelve tiles
      - 216.3 mW (12 x 18.02)
-     - 216.3 mW (12 x 18.02)
+     - 216.2 mW (12 x 18.02)
      - 179.6 mW (12 x 14.97)
      - 286.0 mW (12 x 23.83)
    * - array
-     - 280.2 mW
+     - 280.4 mW
      - 278.6 mW
-     - 238.5 mW
+     - 238.7 mW
      - 355.5 mW
    * - 24 arrays
      - 6.73 W
      - 6.69 W
-     - 5.72 W
+     - 5.73 W
      - 8.53 W
 
 The kit's corners are TT at 0.7 V and 25 C, SS at 0.63 V and 100 C, and FF
-at 0.77 V and 0 C. Leakage is 1.0 mW at TT and 2.0 mW at SS in the top,
+at 0.77 V and 0 C. Leakage is 1.0 mW at TT and 2.1 mW at SS in the top,
 SRAMs included, and 0.06 mW and 0.58 mW in each tile. Our TT figure for the
-top's cells is 1.6 mW below sign-off's, because we used the final stage's
-extraction and sign-off its own.
+top's cells is 1.7 mW below sign-off's. We used the final stage's extraction
+and sign-off its own, and the difference was not analysed further.
 
 Sign-off adds the specification's figure for each SRAM (4.0 mW per 256x256,
 1.5 mW for the 64x256, 0.3 mW per 64x28) to the power in the kit's model, so
 each SRAM is counted with both figures. With the specification's figures
-alone, the array draws 259.3 mW at TT and 217.6 mW at SS. We keep sign-off's
-sum as the figure for the chip, since neither figure comes from a real SRAM.
+alone, the array draws 259.5 mW at TT (signoff_array_10) and 217.8 mW at SS
+(ours). We keep sign-off's sum as the figure for the chip, since neither
+figure comes from a real SRAM.
 
 Estimates and what was not measured
 -----------------------------------
@@ -907,6 +987,7 @@ Estimates and what was not measured
   included, not over the streaming cycles alone.
 - The static drop was analysed at TT only. The SS drop above is scaled by
   hand, and the strap feed of the chip grid is a hand estimate.
+- The DRC deck ran on 672 of the block's 3,360 windows of 10 um.
 - The insertion delay to the tile flops at TT was not measured. Flat timing
   runs at SS and FF.
 - The chip's wiring over the block, the block next to an abutting one, and
@@ -918,17 +999,21 @@ Estimates and what was not measured
 How the figures were made
 -------------------------
 
-The pin, strap and clearance tables, from the DEF of array-final-5 in about
-22 seconds:
+We ran both scripts in the release run's checkout, which holds commit 59a94fc
+and its build folder, with ``FLOW_HOME`` set as for the flow, and wrote
+their output outside it.
+
+The pin, strap and clearance tables, from the DEF of array-final-10 in about
+7 seconds:
 
 .. code-block:: text
 
-   python3 scripts/pin_map.py build/nbe_array/11_final.def --run array-final-5
+   python3 scripts/pin_map.py build/nbe_array/11_final.def --run array-final-10
 
 The clock, port, crossing, reset and power figures of the top, from the
-database of array-final-5 with the parasitics of its final stage, at TT, SS
-and FF in one OpenROAD session of 306 seconds and 3.4 GB. We ran it on a copy
-of array-final-5's build folder, with ``FLOW_HOME`` set as for the flow:
+database of array-final-10 with the parasitics of its final stage, at TT, SS
+and FF in one OpenROAD session of 138 seconds and 3.3 GB, with the activity
+file of signoff_array_10's bench:
 
 .. code-block:: text
 
@@ -938,13 +1023,14 @@ of array-final-5's build folder, with ``FLOW_HOME`` set as for the flow:
      ACTIVITY=build/signoff/nbe_array/activity/activity.tcl \
      openroad -no_init -threads 4 -exit scripts/integration_figures.tcl
 
-The tile's power at the three corners, from the database of tile-eco-6 in
-332 seconds, with ``LEVEL=nbe_tile``, ``INPUT`` and ``SPEF`` of
+The tile's power at the three corners, from the database of tile-eco-9 in
+117 seconds, with ``LEVEL=nbe_tile``, ``INPUT`` and ``SPEF`` of
 ``build/nbe_tile/``, ``SDC=constraints/nbe_tile.func.sdc`` and
-``ACTIVITY=build/signoff/nbe_tile/activity/activity.tcl``. The script reads
-the tile's ``report_power`` and stops there.
+``ACTIVITY=build/signoff/nbe_tile/activity/activity.tcl`` from
+signoff_tile_8's bench. The script reads the tile's ``report_power`` and
+stops there.
 
-The rest was read from the records, ``runs/array_back_end.rst`` and
-``runs/runs.rst`` for array-final-5, array-scan-4 and flat timing, and
-``runs/signoff.csv`` and the sign-off runs' own reports for signoff_array_6
-and signoff_tile_5.
+The rest was read from the release run's own reports: those of
+signoff_array_10 and signoff_tile_8, flat timing on array-final-10, the array
+layout check, the views check, the chain list of array-scan-9 with the array
+scan shift simulation, and the hand-off views and constraints.

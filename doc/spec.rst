@@ -452,6 +452,58 @@ on array-final-5 reads +8.4 ps at SS and 0.0 ps at FF, at a scan link in the
 top's atom store. The paths that cross the boundary keep more: +56.6 ps on
 the broadcast and +130.2 ps on the stall at FF.
 
+Flat timing of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On array-final-10 with the tile of tile-eco-9, both built by the whole
+``make signoff`` run of release 1.0 (commit 59a94fc), flat timing reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - insertion delay to the latest tile flop
+     - 595 ps
+     - 569.9 ps (tile 3)
+     - 386.7 ps (tile 3)
+   * - skew over all tile flops
+     - 100 ps
+     - 83.8 ps
+     - 66.3 ps
+   * - stall setup, worst tile
+     - 0 ps
+     - +18.3 ps (tile 0)
+     - +397.1 ps
+   * - stall hold, worst tile
+     - 0 ps
+     - +244.1 ps
+     - +118.3 ps
+   * - broadcast setup, column 0 and column 5
+     - 0 ps
+     - +22.8 ps, +77.9 ps
+     - +425.8 ps, +462.5 ps
+   * - broadcast hold, worst tile
+     - 0 ps
+     - +149.8 ps
+     - +53.1 ps
+   * - hold over the whole design
+     - 0 ps
+     - +17.1 ps
+     - +5.0 ps (a scan link in u_bcast column 4)
+   * - setup over the whole design
+     - 0 ps
+     - -5.9 ps (missed)
+     - +196.3 ps
+
+The one miss is an atom-load port path into ``u_atom_store/load_word[119]``.
+Its 470 ps budget counts from the mean clock arrival of every register of
+the flat netlist, most of them in the tiles, where the top's own sign-off
+counts it from the top's registers (signoff_array_10 reads +6.5 ps worst
+over the design at SS).
+
 Flat timing of the eighth pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -658,6 +658,76 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - 52 slew pins re-routed; flat: insertion 588.3 ps, skew 101.6 ps
+   * - array-trim-8
+     - d5aaceb
+     - top
+     - trim repair on array-eco-8 only; its re-route was not run
+     - −39.2 (estimate, tile 0's scan inputs only)
+     - −95.8 (estimate)
+     - +7.5 at SS, +5.1 at FF (estimate)
+     - n/a
+     - n/a
+     - 894 slew buffers in 800 nets
+   * - tile-eco-9
+     - 59a94fc
+     - tile
+     - ninth pass, release run: whole make signoff from a clean checkout; tile to GDS by 08:09 UTC (62 minutes); signoff_tile_8 (--record): PASS
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - same figures as tile-eco-8
+   * - array-route-9
+     - 59a94fc
+     - top
+     - same run: placement and scan to 07:33 (array-place-11, array-scan-9), clock tree to 08:18 (array-cts-25, tiles' flops 626.3 ps), global route to 08:24 (array-groute-15), detailed route 22 minutes to 08:49
+     - −34.7 after the tree; −46.6 after the global-route balance
+     - −1,691.1 (global route)
+     - −10.1 at SS, −17.1 at FF (global route)
+     - 0
+     - 0
+     - 6,344 hold buffers after the tree
+   * - array-eco-9
+     - 59a94fc
+     - top
+     - same run: ECO repair (628 hold buffers off setup misses), whole re-route keeping 4,015 unchanged clock nets' wires, to 09:27
+     - +16.1 (estimate); −4.6 re-routed
+     - 0 (estimate); −7.4 re-routed
+     - +6.4 at SS, +5.2 at FF (estimate); −6.1 at SS, −0.7 at FF re-routed
+     - 0
+     - 0
+     - 41 slew pins re-routed; flat: insertion 574.0 ps, skew 87.7 ps, stall +10.7 ps, broadcast +25.6 ps
+   * - array-trim-9
+     - 59a94fc
+     - top
+     - same run: tile taps by flat timing, repair, whole re-route keeping 4,476 clock nets' wires, to 10:05
+     - +20.2 (estimate)
+     - 0 (estimate)
+     - +9.0 at SS, +5.1 at FF (estimate)
+     - 0
+     - 0
+     - 825 new cells, 6,431 hold buffers
+   * - array-touch-2
+     - 59a94fc
+     - top
+     - same run: touch-up on the routed trim; 1 net split for slew; 71 nets routed again, to 10:18
+     - −13.0 routed; +6.5 after repair (estimate)
+     - −15.2 routed
+     - +17.1 at SS, +2.8 at FF routed; +5.0 at FF after repair
+     - 0
+     - 0
+     - 13 slew pins routed, 0 after repair (estimate)
+   * - array-final-10
+     - 59a94fc
+     - top
+     - same run: final stage and GDS at 10:20; signoff_array_10 (--record): SIGNOFF PASS, 29 checks pass
+     - +6.5 (own extraction)
+     - 0
+     - +4.2 at FF (own)
+     - 0
+     - 0
+     - 227,418 um², 69%
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -674,4 +744,7 @@ make signoff run of c2ff892: tile-eco-7, array-cts-23, array-groute-13,
 array-route-7, array-eco-5, array-final-6; seventh pass: tile-eco-8,
 array-route-8, array-eco-6, array-trim-1 to -4, array-final-7; eighth pass:
 array-trim-5, array-eco-7, array-trim-6 and -7, array-final-8, array-touch-1,
-array-final-9, array-eco-8).
+array-final-9, array-eco-8, array-trim-8; ninth pass, the release run of
+59a94fc: tile-eco-9, array-place-11, array-scan-9, array-cts-25,
+array-groute-15, array-route-9, array-eco-9, array-trim-9, array-touch-2,
+array-final-10).
