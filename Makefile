@@ -153,10 +153,16 @@ build/nbe_array/10_eco.spef: build/nbe_array/10_eco.odb $(call stamped,scripts/e
 build/nbe_array/10_eco.v: build/nbe_array/10_eco.odb $(call stamped,scripts/write_netlist.tcl)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) scripts/write_netlist.tcl > build/nbe_array/logs/10_eco_netlist.log 2>&1 || (tail -20 build/nbe_array/logs/10_eco_netlist.log; false)
 
+# The SDC is resolved on the re-routed top, as flat timing of the final top resolves it (tests/flat/flat.mk, "Port budgets").
 TRIM_FLAT := build/flat/eco/flat_timing_slow.txt
-$(TRIM_FLAT): build/nbe_array/10_eco.v build/nbe_array/10_eco.spef build/nbe_tile/11_final.odb $(call stamped,scripts/flat_timing.tcl constraints/nbe_array.func.sdc)
+TRIM_FLAT_SDC := build/flat/eco/nbe_array.func.slow.sdc
+$(TRIM_FLAT_SDC): build/nbe_array/10_eco.odb build/nbe_array/10_eco.spef $(TILE_VIEWS) $(call stamped,constraints/nbe_array.func.sdc scripts/handoff_sdc.tcl)
 	mkdir -p $(@D)
-	CORNER=slow REPORT_DIR=$(@D) SDC=constraints/nbe_array.func.sdc TILE_NETLIST=build/nbe_tile/11_final.v TILE_SPEF=build/nbe_tile/11_final.spef \
+	$(call flat_sdc,slow,$<,build/nbe_array/10_eco.spef)
+
+$(TRIM_FLAT): build/nbe_array/10_eco.v build/nbe_array/10_eco.spef build/nbe_tile/11_final.odb $(TRIM_FLAT_SDC) $(call stamped,scripts/flat_timing.tcl)
+	mkdir -p $(@D)
+	CORNER=slow REPORT_DIR=$(@D) SDC=$(TRIM_FLAT_SDC) TILE_NETLIST=build/nbe_tile/11_final.v TILE_SPEF=build/nbe_tile/11_final.spef \
 	  ARRAY_NETLIST=build/nbe_array/10_eco.v ARRAY_SPEF=build/nbe_array/10_eco.spef $(STA) scripts/flat_timing.tcl > $@.log 2>&1 || true
 	grep -q '^flat timing slow: [0-9]* failed$$' $@.log || (tail -20 $@.log; false)
 	mv $@.log $@

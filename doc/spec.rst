@@ -499,10 +499,19 @@ On array-final-10 with the tile of tile-eco-9, both built by the whole
      - +196.3 ps
 
 The one miss is an atom-load port path into ``u_atom_store/load_word[119]``.
-Its 470 ps budget counts from the mean clock arrival of every register of
-the flat netlist, most of them in the tiles, where the top's own sign-off
-counts it from the top's registers (signoff_array_10 reads +6.5 ps worst
-over the design at SS).
+Its 470 ps budget counted from the mean clock arrival of every register of
+the flat netlist, most of them in the tiles, where this specification
+("Top port budgets") and the top's own sign-off count it from the top's
+registers (signoff_array_10 reads +6.5 ps worst over the design at SS).
+
+Flat timing now reads the top's SDC as the top's session of each corner
+resolves it, so that every port delay names the top register nearest the
+mean of the top's registers, as in the hand-off SDC, and it checks that no
+reference register lies in a tile. On release 1.0's databases (run
+flat-ref-1) the reference registers are ``u_force_out/g_entry[2].value[88]``
+(``clk``) and ``u_regs/g_config[5].value[4]`` (``cfg_clk``) at SS, setup
+over the whole design reads +1.2 ps at SS at ``u_force_out/drain_force[63]``
+and +222.6 ps at FF, and every other figure of the table is unchanged.
 
 Flat timing of the eighth pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -116,7 +116,10 @@ proc tile_of {name} {
 }
 
 # CONSTRAINTS
-# The SDC counts port delays from the mean clock arrival of the registers. Most registers of this netlist are in the tiles, so port paths are timed here against a later mean than in the top's own sign-off.
+# The top's port budgets count from the mean clock arrival of the top's own registers, the tiles and SRAMs being blocks there,
+# as in the top's sign-off. In this netlist the tiles' flops are registers too and would set a later mean, so the SDC is read as
+# the top's session of this corner resolved it (tests/flat/flat.mk, "Port budgets"): every port delay names its reference
+# register, and that register must be one of the top's.
 set ::clock_tree_built 1
 sta::redirect_string_begin
 read_sdc $::env(SDC)
@@ -126,6 +129,34 @@ foreach line [split [string trimright $sdc_messages] \n] {
 }
 check [expr {![regexp {Warning[^\n]* not found} $sdc_messages]}] "every object named in $::env(SDC) exists"
 set_propagated_clock [all_clocks]
+
+set sdc_file [open $::env(SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set port_delays 0
+set references {}
+set tile_references {}
+set unknown_references {}
+foreach line [split $sdc_text \n] {
+  if {![regexp {^\s*set_(input|output)_delay\s} $line]} continue
+  incr port_delays
+  if {![regexp {\s-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference]} continue
+  if {[lsearch -exact $references $reference] < 0} {
+    lappend references $reference
+    if {[tile_of $reference] ne ""} {
+      lappend tile_references $reference
+    } elseif {[sta::find_pin $reference] eq "NULL"} {
+      lappend unknown_references $reference
+    }
+  }
+}
+set referenced [regexp -all -line {^\s*set_(?:input|output)_delay\s.*\s-reference_pin \[get_pins \{[^\}]+\}\]} $sdc_text]
+check [expr {$port_delays > 0 && $referenced == $port_delays && [llength $references] > 0
+  && [llength $tile_references] == 0 && [llength $unknown_references] == 0}] \
+  "port delays count from the top's registers ($referenced of $port_delays port delays name a reference register; [llength $references] registers[listed $references], [llength $tile_references] inside a tile, [llength $unknown_references] not found)"
+
+# The clock arrivals below are measured as sign-off's SDC helper measures them for port budgets.
+source /opt/signoff/sdc.tcl
 
 # PARASITICS
 # The top's SPEF is read first. A tile's SPEF adds the inside part of each port net to the top's network of that net, and a later read of the top would replace it.

@@ -22,6 +22,13 @@ exits with status 2 and the design as a whole is **not signed off**. Every
 figure below comes from that run unless its row names another
 (`runs/array_back_end.rst`, "Release run").
 
+Since release 1.0, flat timing counts the top's port budgets from the top's
+own registers, as the specification ("Top port budgets") and sign-off count
+them, where it had counted them from the mean of every flop of the flat
+netlist. On release 1.0's databases (run flat-ref-1) every item then
+passes, setup over the whole design +1.2 ps at SS. A whole `make signoff`
+from a clean checkout of the commit with that change has not yet been run.
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -36,7 +43,7 @@ figure below comes from that run unless its row names another
 | skew over all tile flops | at most 100 ps | 83.8 ps at SS, 66.3 ps at FF, flat | flat timing on array-final-10 |
 | stall to every tile clock-gate enable | within one cycle | setup +18.3 ps at SS, +397.1 ps at FF; hold +118.3 ps at FF, flat | flat timing on array-final-10 |
 | broadcast into the end columns | within one cycle | setup +22.8 ps (column 0) and +77.9 ps (column 5) at SS, hold +53.1 ps at FF over all tiles, flat | flat timing on array-final-10 |
-| setup over the whole design, flat | met | −5.9 ps at SS at `u_atom_store/load_word[119]` (missed); +196.3 ps at FF | flat timing on array-final-10 |
+| setup over the whole design, flat | met | +1.2 ps at SS at `u_force_out/drain_force[63]`, +222.6 ps at FF, with port budgets from the top's registers (−5.9 ps at SS from the flat netlist's mean, before that change) | flat-ref-1 on array-final-10 |
 | tile cells | about 24,000 (locked bar 72,000 synthesized) | 70,311 synthesized, 81,540 placed after the clock tree and repair | tile-synth-2, tile-eco-9 |
 | total cells | about 400,000 | 1,049,593: 12 x 81,525 in the tiles and 71,293 in the top | array layout check on array-final-10 |
 | outline | about 1.5:1 | 694.656 x 478.656 um, 1.45:1 | array-final-10 |
@@ -73,12 +80,12 @@ Closed:
   29 s, exit status 0).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- flat timing on array-final-10: setup over the whole design −5.9 ps at SS
-  at `u_atom_store/load_word[119]` from the `ld_data` port. Flat timing
-  counts the port's 470 ps budget from the flat netlist's mean clock
-  arrival, which the tile flops set, where sign-off counts it from the top's
-  registers. The insertion delay, skew, stall, broadcast and hold items
-  meet their limits;
+- issue 12's whole `make signoff` from a clean checkout with every own
+  check passing: release 1.0's run missed flat timing's setup by 5.9 ps
+  (port budgets from the flat netlist's mean); with the corrected reference
+  the check passes on the same databases (flat-ref-1), and the whole run of
+  the commit that carries it is still to be made. `signoff/pending` is
+  empty for it;
 - the net `clone_1_u_regs/u_table_gate.icg`, whose name holds a slash,
   loses its extracted parasitics when the flow's own sessions read the
   SPEF (OpenSTA STA-1650), so the flow times that one clock-gate net
