@@ -760,6 +760,15 @@ later than the top's own, so an input path has less slack there than in the
 table above. The item stays failed, and the array stays not signed off,
 until flat timing passes.
 
+That figure comes from a reference that the specification does not use:
+the port budgets count from the top's registers ("Naktong-NBE
+specification", "Top port budgets"), as in the hand-off constraints. Flat
+timing now reads the constraints as the top's session resolves them, and
+on array-final-10 and tile-eco-9 it then passes every item (run
+flat-ref-1): setup over the whole design +1.2 ps at SS at
+``u_force_out/drain_force[63]``, a path from tile 0's force output, and
++222.6 ps at FF. The hand-off constraints are unchanged by this.
+
 The configuration clock and its divider
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -90,6 +90,11 @@ Open items
   the broadcast (+22.8 ps) into every tile, and hold meet their limits.
   Because of this miss, ``make signoff`` exits with status 2 and the
   design as a whole is not signed off.
+  After the release, flat timing was brought into line with the
+  specification's port reference (commit 67f27ad); on the release's
+  databases it then passes (run flat-ref-1, setup +1.2 ps at SS). The
+  release's own ``make signoff`` was not run again with that change, and
+  the later whole run of 67f27ad built other wires (see the README).
 - The scan ports' functional budget is 300 ps, set from the floorplan in
   this release (specification, "Top port budgets"). The chains carry data
   only in the shift mode.

@@ -513,6 +513,13 @@ flat-ref-1) the reference registers are ``u_force_out/g_entry[2].value[88]``
 over the whole design reads +1.2 ps at SS at ``u_force_out/drain_force[63]``
 and +222.6 ps at FF, and every other figure of the table is unchanged.
 
+The whole run of that change from a clean checkout (commit 67f27ad,
+array-final-11, whose detailed route differs from release 1.0's) reads
+setup over the whole design at -1.5 ps at SS at
+``u_force_out/drain_force[5]``, from a tile's force output (missed); its
+insertion delay is 570.6 ps and its skew 84.4 ps at SS, and the stall,
+broadcast and hold items are met.
+
 Flat timing of the eighth pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -728,6 +728,66 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - 227,418 um², 69%
+   * - tile-eco-10
+     - 67f27ad
+     - tile
+     - tenth pass: whole make signoff from a clean checkout; tile to GDS by 14:10 UTC; signoff_tile_9 (--record): PASS
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - same figures as tile-eco-9
+   * - array-route-10
+     - 67f27ad
+     - top
+     - same run: placement and scan to 13:41 (array-place-12, array-scan-10), clock tree 14:18 (array-cts-26), global route 14:24 (array-groute-16), detailed route to 14:50; same results as the release run up to global route, other wires from track assignment on
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 760,869 vias (array-route-9: 761,353)
+   * - array-eco-10
+     - 67f27ad
+     - top
+     - same run: ECO repair (614 hold buffers off setup misses), whole re-route, to 15:29
+     - +9.8 (estimate)
+     - 0 (estimate)
+     - +5.4 at SS, +5.1 at FF (estimate)
+     - 0
+     - 0
+     - flat: insertion 568.8 ps, skew 83.9 ps, stall −17.3 ps into tile 0
+   * - array-trim-10
+     - 67f27ad
+     - top
+     - same run: tile taps by flat timing, repair, whole re-route, to 16:12
+     - +5.0 (estimate)
+     - 0 (estimate)
+     - +12.0 at SS, +5.0 at FF (estimate)
+     - 0
+     - 0
+     - figures before its re-route only
+   * - array-touch-3
+     - 67f27ad
+     - top
+     - same run: touch-up on the routed trim; 1 net split for slew; 99 nets routed again, to 16:25
+     - −16.5 routed; +12.2 after repair (estimate)
+     - −19.7 routed
+     - +3.7 at FF routed; +5.0 at FF after repair
+     - 0
+     - 0
+     - 20 slew pins routed, 0 after repair (estimate)
+   * - array-final-11
+     - 67f27ad
+     - top
+     - same run: final stage and GDS at 16:26; signoff_array_11 (--record): SIGNOFF FAIL, electrical (1 pin at 163.5 ps against 150 ps), 28 checks pass
+     - +12.2 (own extraction and signoff)
+     - 0
+     - +3.2 at FF (own), +5.0 in signoff
+     - 0
+     - 0
+     - 69.5%; flat: setup −1.5 ps at SS, insertion 570.6 ps, skew 84.4 ps
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -747,4 +807,6 @@ array-trim-5, array-eco-7, array-trim-6 and -7, array-final-8, array-touch-1,
 array-final-9, array-eco-8, array-trim-8; ninth pass, the release run of
 59a94fc: tile-eco-9, array-place-11, array-scan-9, array-cts-25,
 array-groute-15, array-route-9, array-eco-9, array-trim-9, array-touch-2,
-array-final-10).
+array-final-10; flat-ref-1; tenth pass, the clean-checkout run of 67f27ad:
+tile-eco-10, array-place-12, array-scan-10, array-cts-26, array-groute-16,
+array-route-10, array-eco-10, array-trim-10, array-touch-3, array-final-11).

@@ -25,9 +25,23 @@ figure below comes from that run unless its row names another
 Since release 1.0, flat timing counts the top's port budgets from the top's
 own registers, as the specification ("Top port budgets") and sign-off count
 them, where it had counted them from the mean of every flop of the flat
-netlist. On release 1.0's databases (run flat-ref-1) every item then
-passes, setup over the whole design +1.2 ps at SS. A whole `make signoff`
-from a clean checkout of the commit with that change has not yet been run.
+netlist (commit 67f27ad). On release 1.0's databases (run flat-ref-1) every
+flat item then passes, setup over the whole design +1.2 ps at SS.
+
+The latest whole run, `make CORES=8 ROUTE_CORES=14 signoff` from a clean
+checkout of 67f27ad on 2026-12-23, 13:18 to 17:17 UTC (3 h 59 min), did
+not repeat release 1.0's layout: the top's detailed route placed other
+wires from track assignment on, and every later stage followed them. The
+tile again ended **SIGNOFF PASS** (signoff_tile_9, tile-eco-10, same
+figures). The top ended **SIGNOFF FAIL** (signoff_array_11, array-final-11):
+28 checks pass, setup +12.2 ps at SS and hold +5.0 ps at FF, but one pin,
+`u_bcast/place72081/A`, is at 163.5 ps against the 150 ps slew limit at SS.
+Flat timing on array-final-11 misses setup over the whole design by 1.5 ps
+at SS at `u_force_out/drain_force[5]`, a path from a tile's force output;
+every other own check passes. Both misses stand in `signoff/pending`. The
+table below keeps release 1.0's figures (commit 59a94fc), the one whole run
+in which both levels passed sign-off; `runs/array_back_end.rst`, "Tenth
+pass", has the run of 67f27ad.
 
 ## Targets and results
 
@@ -69,23 +83,29 @@ Closed:
   section "RTL freeze"); both testbenches, coverage and mutants pass under
   `signoff` at both levels;
 - both levels routed to GDS and signed off by whole `signoff` runs
-  (signoff_tile_8, signoff_array_10, both recorded in `runs/signoff.csv`);
+  (signoff_tile_8, signoff_array_10, in release 1.0's run; `runs/signoff.csv`
+  now holds the figures of the latest run, signoff_tile_9 and
+  signoff_array_11);
 - the hand-off views of both levels (`make views`) and their read-back;
 - own checks, each seen to fail on its bad input: floorplan check, scan
   shift simulation through every chain at both levels, tile insertion
   delay, skew, SLVT share and layers, the top's SLVT share and layers, flat
   timing across the levels, and a four-state Icarus reset check at both
   levels;
-- CI (`.ci/run` from a fresh clone of 2a30b9e with an empty HOME, 21 min
-  29 s, exit status 0).
+- CI (`.ci/run` from a fresh clone of 67f27ad with an empty HOME, 18 min
+  27 s, exit status 0).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- issue 12's whole `make signoff` from a clean checkout with every own
-  check passing: release 1.0's run missed flat timing's setup by 5.9 ps
-  (port budgets from the flat netlist's mean); with the corrected reference
-  the check passes on the same databases (flat-ref-1), and the whole run of
-  the commit that carries it is still to be made. `signoff/pending` is
-  empty for it;
+- the whole `make signoff` from a clean checkout with SIGNOFF PASS at both
+  levels and every own check passing: the run of 67f27ad missed it on two
+  items, in `signoff/pending` with their figures. signoff_array_11 has one
+  pin over the slew limit (`u_bcast/place72081/A`, 163.5 ps at SS; the
+  touch-up's own extraction read it under the limit), and flat timing on
+  array-final-11 reads setup −1.5 ps at SS from a tile output into
+  `u_force_out`, a class of path that the top's own timing with the tile's
+  view reads about 13 ps better (cause not yet measured). The top's
+  detailed route does not repeat from run to run at 14 threads, so a
+  clean-checkout run does not reproduce the release databases;
 - the net `clone_1_u_regs/u_table_gate.icg`, whose name holds a slash,
   loses its extracted parasitics when the flow's own sessions read the
   SPEF (OpenSTA STA-1650), so the flow times that one clock-gate net
@@ -138,6 +158,8 @@ the top's clock tree, global route, detailed route (22 minutes), ECO stage,
 trim and touch-up with their routes to GDS at 10:20 after a 07:07 start,
 then the top's `signoff` run (drc 48 minutes on 8 jobs) beside the own
 checks.
+The run of 67f27ad took 3 h 59 min the same way (`runs/array_back_end.rst`,
+"Tenth pass").
 `make signoff` records each level's figures in `runs/signoff.csv`
 (`SIGNOFF_RECORD=` leaves them). Flat timing needs about 12 GB for each
 corner.
