@@ -103,7 +103,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   touch-up's own extraction read it under the limit), and flat timing on
   array-final-11 reads setup −1.5 ps at SS from a tile output into
   `u_force_out`, a class of path that the top's own timing with the tile's
-  view reads about 13 ps better (cause not yet measured). The top's
+  view reads about 13 ps better: the tile's slow view gives its clock-to-output
+  about 11 ps shorter than the flat netlist (`runs/array_back_end.rst`,
+  "Tenth pass"; why is not yet settled). The top's
   detailed route does not repeat from run to run at 14 threads, so a
   clean-checkout run does not reproduce the release databases;
 - the net `clone_1_u_regs/u_table_gate.icg`, whose name holds a slash,
