@@ -105,7 +105,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   `u_force_out`, a class of path that the top's own timing with the tile's
   view reads about 13 ps better: the tile's slow view gives its clock-to-output
   about 11 ps shorter than the flat netlist (`runs/array_back_end.rst`,
-  "Tenth pass"; why is not yet settled). The top's
+  "Tenth pass"). The view is written with an ideal clock slew at the
+  pin; written with the top's 43 ps its arcs grow by 8.3 ps, and the rest
+  is not yet traced. The top's
   detailed route does not repeat from run to run at 14 threads, so a
   clean-checkout run does not reproduce the release databases;
 - the net `clone_1_u_regs/u_table_gate.icg`, whose name holds a slash,
