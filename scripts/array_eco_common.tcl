@@ -37,6 +37,25 @@ proc report_corners {stage} {
     puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $stage $corner {*}$figures]
   }
 }
+# The pins and ports that report_check_types lists over the slew limit, by name; a violation line that is not understood stops the stage.
+proc slew_violator_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      error "slew report: line not understood: $line"
+    }
+    lappend pins $pin_name
+  }
+  if {[llength $pins] != [regexp -all {\(VIOLATED\)} $text]} {
+    error "slew report: [llength $pins] pins read of [regexp -all {\(VIOLATED\)} $text] violations"
+  }
+  return $pins
+}
+
 proc slew_violations {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators

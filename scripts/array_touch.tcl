@@ -15,6 +15,15 @@ constrain
 report_corners "routed"
 set slew_misses [slew_violations]
 puts "routed: $slew_misses pins over the slew limit"
+# The pins over the limit on the extracted wires, each with the cell that drives it, for the second look below.
+set routed_slew_pins [dict create]
+foreach pin_name [slew_violator_pins] {
+  if {[get_pins -quiet $pin_name] eq ""} continue
+  set driver [net_driver [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]]
+  if {$driver ne ""} {
+    dict set routed_slew_pins $pin_name [$driver getName]
+  }
+}
 
 set before [placement_snapshot]
 
@@ -50,16 +59,27 @@ repair_slew_setup $slew_misses 10 5
 # SLEW ON ROUTED CHANNEL NETS
 # repair_design judges a net by its own placement estimate, which reads about half the extracted capacitance on nets routed on M2 and M3 along the channels of the west SRAM row (27 to 33 fF over 60 to 85 um), so 13 pins stayed over the limit at SS after its repair (194.7 ps worst, signoff_array_9). Each net with a pin still over the limit gets a buffer halfway out from its driver, and the buffer drives the loads of the net's far half.
 set split_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::teeStringEnd]
+# A net that was over the limit on its extracted wire and that repair_design mended only by resizing its driver keeps its routed wire, while repair_design judged it on the placement estimate. On the tenth pass, u_bcast/place72081/A read 181.2 ps on the trim's extraction, passed repair_design after its driver place72082 was resized, and read 163.5 ps at sign-off (signoff_array_11), the top's one electrical miss; the estimate on that touched-up database reads 54.7 ps at the pin, a third of the extracted slew (sta session on array-touch-3 of the tenth pass). No margin on the estimate covers that, so every such pin whose net still has the driver that it had on the extracted wire is split as well.
+set slow_pins [slew_violator_pins]
+dict for {pin_name old_driver} $routed_slew_pins {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || $pin_name in $slow_pins} continue
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne "" && [$driver getName] eq $old_driver} {
+    puts [format "routed slew miss %s: %.1f ps on the estimate after repair, still driven by %s" $pin_name \
+      [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] $old_driver]
+    lappend slow_pins $pin_name
+  }
+}
 set slow_nets {}
-foreach line [split $slew_report "\n"] {
-  if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-    if {[$net getSigType] ne "CLOCK" && $net ni $slow_nets} {
-      lappend slow_nets $net
-    }
+foreach pin_name $slow_pins {
+  if {[get_pins -quiet $pin_name] eq ""} {
+    puts "slew miss at port $pin_name: left to repair_design"
+    continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  if {[$net getSigType] ne "CLOCK" && $net ni $slow_nets} {
+    lappend slow_nets $net
   }
 }
 set split_count 0

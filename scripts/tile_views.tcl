@@ -22,6 +22,10 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+# The top's tile taps reach each tile's clock pin over a wire, so the pin sees a slow edge: on the tenth pass's top (array-final-11), 49.6 to 98.4 ps at SS and 42.1 to 93.5 ps at FF over the twelve tiles. The view's tables are indexed by output load only, and the tile's own clock tree is slower on a slower edge, so a view written with an ideal edge at the pin gave clk to sf_data[5] about 11 ps short of the flat netlist, and the top's timing through tile outputs read about 14 ps better than flat timing (sta sessions on array-final-11). Each view is therefore written with an edge at the clock pin that leaves the top's timing on the safe side for the check that its corner serves: at SS, which serves setup, slightly above the slowest edge measured, so that paths out of a tile start no earlier than they do flat; at FF, which serves hold, the ideal edge, the earliest start for paths out of a tile; at TT, which serves power, near the middle of the measured range. Flat timing, every tile as its routed netlist, stays the measure of paths into and out of the tiles.
+set clock_edge [dict get {slow 100 typical 70 fast 0} $corners]
+set_input_transition $clock_edge [get_ports clk]
+puts "timing view $corners: clock edge at the pin $clock_edge ps"
 write_timing_model -library_name nbe_tile_$corners $views/nbe_tile_$corners.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/nbe_tile.lef
