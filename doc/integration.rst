@@ -93,6 +93,17 @@ twelve tiles with their layout. The chip should note four things:
   found every loaded net annotated, and so did sign-off on its own
   extraction. The chip's timer should be checked for the same warnings.
 
+The tile's timing models of release 1.0 were written with an ideal clock
+edge at ``clk``. Their tables are indexed by output load only, and the
+tile's own clock tree is slower on a slower edge, so at SS they gave the
+tile's clock-to-output about 11 ps short of the flat netlist where the
+top's tap gives 72.2 ps at the pin (runs/array_back_end.rst, section
+"Eleventh pass: the tile views' clock edge and the touch-up's routed slew
+misses"). From commit ab98d49 on, ``scripts/tile_views.tcl`` writes the SS
+model with a 100 ps edge at ``clk``, the TT model with 70 ps and the FF
+model with the ideal edge. A chip that drives a tile's clock pin with a
+slower edge than 100 ps at SS must time the tile flat.
+
 The kit has no layout for its SRAM models (``fakeram7_*``). Their cells in
 the GDS are empty, and sign-off took them as black boxes in DRC and LVS. The
 chip's DRC and LVS must do the same. The kit's DRC deck reports only markers
