@@ -101,8 +101,11 @@ top's tap gives 72.2 ps at the pin (runs/array_back_end.rst, section
 "Eleventh pass: the tile views' clock edge and the touch-up's routed slew
 misses"). From commit ab98d49 on, ``scripts/tile_views.tcl`` writes the SS
 model with a 100 ps edge at ``clk``, the TT model with 70 ps and the FF
-model with the ideal edge. A chip that drives a tile's clock pin with a
-slower edge than 100 ps at SS must time the tile flat.
+model with the ideal edge. With a faster edge at the pin than the view's,
+the view reads paths into the tile better than they are: by 14.9 ps at
+``bc_data[47]`` between the ideal and the 100 ps edge (eleventh pass). A
+chip that uses the tile must therefore time paths across its edge flat, as
+flat timing does here.
 
 The kit has no layout for its SRAM models (``fakeram7_*``). Their cells in
 the GDS are empty, and sign-off took them as black boxes in DRC and LVS. The

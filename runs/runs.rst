@@ -788,6 +788,66 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - 69.5%; flat: setup −1.5 ps at SS, insertion 570.6 ps, skew 84.4 ps
+   * - tile-eco-11
+     - 92b4873
+     - tile
+     - eleventh pass: whole make signoff from a clean checkout, 18:37 to 23:17 UTC; tile as tile-eco-10; signoff_tile_10 (--record): PASS
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - same figures as tile-eco-10
+   * - array-route-11
+     - 92b4873
+     - top
+     - same run: synthesis on the new early views, so other netlist from the start; clock tree 19:50 (array-cts-27: tiles' flops 665.8 ps in the model, 4,339 delay buffers), global route 19:57 (array-groute-17), detailed route to 20:22
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 774,703 vias
+   * - array-eco-11
+     - 92b4873
+     - top
+     - same run: ECO repair (704 hold buffers off setup misses), whole re-route, to 21:02
+     - +1.6 (estimate)
+     - 0 (estimate)
+     - +6.2 at SS, +5.0 at FF (estimate)
+     - 0
+     - 0
+     - flat: setup −35.6 ps, broadcast −16.4 ps, stall −24.7 ps, insertion 577.6 ps, skew 90.2 ps
+   * - array-trim-11
+     - 92b4873
+     - top
+     - same run: one tile tap delayed 22.0 ps, repair, whole re-route, to 21:45
+     - −0.3 (estimate)
+     - −0.3 (estimate)
+     - +5.5 at SS, +5.0 at FF (estimate)
+     - 0
+     - 0
+     - figures before its re-route only
+   * - array-touch-4
+     - 92b4873
+     - top
+     - same run: touch-up on the routed trim; 2 nets split for slew; 92 nets routed again, to 22:17
+     - −3.7 routed; −3.5 after repair (estimate)
+     - −7.1 routed
+     - +2.7 at FF routed; +5.0 at FF after repair
+     - 0
+     - 0
+     - 11 slew pins routed, 0 after repair (estimate)
+   * - array-final-12
+     - 92b4873
+     - top
+     - same run: final stage and GDS at 22:20; signoff_array_12 (--record): SIGNOFF FAIL, slack (−5.0 ps at SS) and electrical (1 pin at 151.8 ps), 27 checks pass
+     - +5.2 (own extraction); −5.0 in signoff
+     - −8.4 in signoff
+     - +1.0 at FF (own), +3.3 in signoff
+     - 0
+     - 0
+     - flat: setup −25.9 ps, broadcast −25.9 ps, stall −8.1 ps at SS, insertion 579.7 ps, skew 92.3 ps
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -809,4 +869,7 @@ array-final-9, array-eco-8, array-trim-8; ninth pass, the release run of
 array-groute-15, array-route-9, array-eco-9, array-trim-9, array-touch-2,
 array-final-10; flat-ref-1; tenth pass, the clean-checkout run of 67f27ad:
 tile-eco-10, array-place-12, array-scan-10, array-cts-26, array-groute-16,
-array-route-10, array-eco-10, array-trim-10, array-touch-3, array-final-11).
+array-route-10, array-eco-10, array-trim-10, array-touch-3, array-final-11;
+eleventh pass, the clean-checkout run of 92b4873: tile-eco-11, array-cts-27,
+array-groute-17, array-route-11, array-eco-11, array-trim-11, array-touch-4,
+array-final-12).

@@ -28,7 +28,7 @@ them, where it had counted them from the mean of every flop of the flat
 netlist (commit 67f27ad). On release 1.0's databases (run flat-ref-1) every
 flat item then passes, setup over the whole design +1.2 ps at SS.
 
-The latest whole run, `make CORES=8 ROUTE_CORES=14 signoff` from a clean
+The tenth pass, `make CORES=8 ROUTE_CORES=14 signoff` from a clean
 checkout of 67f27ad on 2026-12-23, 13:18 to 17:17 UTC (3 h 59 min), did
 not repeat release 1.0's layout: the top's detailed route placed other
 wires from track assignment on, and every later stage followed them. The
@@ -38,13 +38,26 @@ figures). The top ended **SIGNOFF FAIL** (signoff_array_11, array-final-11):
 `u_bcast/place72081/A`, is at 163.5 ps against the 150 ps slew limit at SS.
 Flat timing on array-final-11 misses setup over the whole design by 1.5 ps
 at SS at `u_force_out/drain_force[5]`, a path from a tile's force output;
-every other own check passes. Commit ab98d49 addresses the cause of each
-(below, "Open"), and `signoff/pending` was emptied for the eleventh pass, a
-whole clean-checkout run of commit 92b4873 that was started on 2026-12-23 at
-18:37 UTC and has not yet ended as this is written. The
+every other own check passes.
+
+The eleventh pass, `make CORES=8 ROUTE_CORES=14 signoff` from a clean
+checkout of 92b4873 on 2026-12-23, 18:37 to 23:17 UTC (4 h 40 min), wrote
+the tile's slow view with a 100 ps clock edge at the pin and let the
+touch-up split nets that stayed over the slew limit on their routed wire
+(commit ab98d49). The tile again ended **SIGNOFF PASS** (signoff_tile_10).
+The top ended **SIGNOFF FAIL** (signoff_array_12, array-final-12): 27
+checks pass, setup is -5.0 ps at SS on 2 endpoints (`fo_ready` into
+`u_force_out/u_output_gate.icg_column_4_1`) and one pin, `place61851/A`,
+is at 151.8 ps against the 150 ps slew limit. Flat timing fails at SS on
+the broadcast (-25.9 ps into column 5) and the stall (-8.1 ps): with the
+slowest tile's edge in the view, the top's timing reads paths into the
+tiles up to 15 ps better than flat, where the ideal edge had read paths out
+of them 14 ps better. Every other own check passes. The three misses stand
+in `signoff/pending`. CI (`.ci/run` on a fresh clone of 92b4873 with an
+empty HOME) took 1,245 s, exit status 0. The
 table below keeps release 1.0's figures (commit 59a94fc), the one whole run
 in which both levels passed sign-off; `runs/array_back_end.rst`, "Tenth
-pass", has the run of 67f27ad.
+pass" and "Eleventh pass", has the runs of 67f27ad and 92b4873.
 
 ## Targets and results
 
@@ -87,36 +100,35 @@ Closed:
   `signoff` at both levels;
 - both levels routed to GDS and signed off by whole `signoff` runs
   (signoff_tile_8, signoff_array_10, in release 1.0's run; `runs/signoff.csv`
-  now holds the figures of the latest run, signoff_tile_9 and
-  signoff_array_11);
+  now holds the figures of the latest run, signoff_tile_10 and
+  signoff_array_12);
 - the hand-off views of both levels (`make views`) and their read-back;
 - own checks, each seen to fail on its bad input: floorplan check, scan
   shift simulation through every chain at both levels, tile insertion
   delay, skew, SLVT share and layers, the top's SLVT share and layers, flat
   timing across the levels, and a four-state Icarus reset check at both
   levels;
-- CI (`.ci/run` from a fresh clone of 67f27ad with an empty HOME, 18 min
-  27 s, exit status 0).
+- CI (`.ci/run` from a fresh clone of 92b4873 with an empty HOME, 1,245 s,
+  exit status 0).
 
-Open (each miss of a finished run stands in `signoff/pending` with its figure):
+Open (each miss stands in `signoff/pending` with its figure):
 - the whole `make signoff` from a clean checkout with SIGNOFF PASS at both
-  levels and every own check passing: the run of 67f27ad missed it on two
-  items. signoff_array_11 has one
-  pin over the slew limit (`u_bcast/place72081/A`, 163.5 ps at SS; the
-  touch-up's own extraction read it under the limit), and flat timing on
-  array-final-11 reads setup −1.5 ps at SS from a tile output into
-  `u_force_out`, a class of path that the top's own timing with the tile's
-  view reads about 13 ps better: the tile's slow view gives its clock-to-output
-  about 11 ps shorter than the flat netlist (`runs/array_back_end.rst`,
-  "Tenth pass"). The view was written with an ideal clock edge at the
-  pin, where the top gives 49.6 to 98.4 ps at SS (72.2 ps at tile 0).
-  Commit ab98d49 writes the slow view with a 100 ps edge, which lengthens
-  the arc by 14.7 ps, and makes the touch-up split every net that was over
-  the slew limit on its extracted wire and kept its driver through repair
-  (`runs/array_back_end.rst`, "Eleventh pass"); the eleventh pass's run
-  judges both. The top's
-  detailed route does not repeat from run to run at 14 threads, so a
-  clean-checkout run does not reproduce the release databases;
+  levels and every own check passing. Three whole clean-checkout runs
+  have missed it, each on its own layout, since the top's detailed route
+  does not repeat from run to run: release 1.0 (flat setup -5.9 ps, +1.2 ps
+  once port budgets counted from the top's registers), the tenth pass (one
+  pin at 163.5 ps; flat -1.5 ps out of a tile) and the eleventh pass
+  (setup -5.0 ps at `u_force_out/u_output_gate.icg_column_4_1`, one pin at
+  151.8 ps; flat -25.9 ps on the broadcast into column 5 and -8.1 ps on the
+  stall). What limits it: the tile's timing view has one clock edge at its
+  pin while the top gives the twelve pins edges from about 50 to 100 ps, so
+  the top's own timing is optimistic on one side of some tiles whichever
+  edge the view carries (`runs/array_back_end.rst`, "Eleventh pass"). The
+  next step is a driver beside each tile's clock pin, so that every pin sees
+  about the same edge, with the view written at that edge, and trunk lines
+  with repeaters of their own, which the tree builder's long-wire repair
+  buffered in the eleventh pass and not in the tenth (tile pins 20 ps
+  later). The design is therefore **not signed off**;
 - the net `clone_1_u_regs/u_table_gate.icg`, whose name holds a slash,
   loses its extracted parasitics when the flow's own sessions read the
   SPEF (OpenSTA STA-1650), so the flow times that one clock-gate net
