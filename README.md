@@ -108,8 +108,8 @@ Closed:
   delay, skew, SLVT share and layers, the top's SLVT share and layers, flat
   timing across the levels, and a four-state Icarus reset check at both
   levels;
-- CI (`.ci/run` from a fresh clone of 92b4873 with an empty HOME, 1,245 s,
-  exit status 0).
+- CI (`.ci/run` with an empty HOME from fresh clones of 92b4873, 1,245 s,
+  and of f2f577f, 1,154 s, both exit status 0).
 
 Open (each miss stands in `signoff/pending` with its figure):
 - the whole `make signoff` from a clean checkout with SIGNOFF PASS at both
