@@ -221,7 +221,7 @@ ifeq ($(TILE_VIEWS_AS_BUILT),1)
 $(EARLY_VIEWS):
 	test -f $@
 else
-$(EARLY_VIEWS) &: build/nbe_tile/$(EARLY_VIEW_SOURCE).odb $(call stamped,scripts/tile_views.tcl)
+$(EARLY_VIEWS) &: build/nbe_tile/$(EARLY_VIEW_SOURCE).odb $(call stamped,scripts/tile_views.tcl flow/settings.tcl)
 	mkdir -p build/nbe_tile/logs
 	for corner in slow typical fast; do \
 	  LEVEL=nbe_tile BUILD_DIR=build/nbe_tile INPUT=$< SDC=constraints/nbe_tile.func.sdc DONT_USE="$(DONT_USE)" CORNERS=$$corner VIEWS_DIR=build/nbe_tile/views_cts \
@@ -232,7 +232,7 @@ ifeq ($(TILE_VIEWS_AS_BUILT),1)
 $(TILE_VIEWS):
 	test -f $@
 else
-$(TILE_VIEWS) &: build/nbe_tile/$(TILE_VIEW_SOURCE).odb $(call stamped,scripts/tile_views.tcl)
+$(TILE_VIEWS) &: build/nbe_tile/$(TILE_VIEW_SOURCE).odb $(call stamped,scripts/tile_views.tcl flow/settings.tcl)
 	mkdir -p build/nbe_tile/logs
 	for corner in slow typical fast; do \
 	  LEVEL=nbe_tile BUILD_DIR=build/nbe_tile INPUT=$< SDC=constraints/nbe_tile.func.sdc DONT_USE="$(DONT_USE)" CORNERS=$$corner \

@@ -103,9 +103,14 @@ misses"). From commit ab98d49 on, ``scripts/tile_views.tcl`` writes the SS
 model with a 100 ps edge at ``clk``, the TT model with 70 ps and the FF
 model with the ideal edge. With a faster edge at the pin than the view's,
 the view reads paths into the tile better than they are: by 14.9 ps at
-``bc_data[47]`` between the ideal and the 100 ps edge (eleventh pass). A
-chip that uses the tile must therefore time paths across its edge flat, as
-flat timing does here.
+``bc_data[47]`` between the ideal and the 100 ps edge (eleventh pass). From
+the twelfth pass on, the array drives each tile's ``clk`` from a buffer of
+its own beside the pin (``tile_tap_buffer`` in ``flow/settings.tcl``), and
+each model is written with the edge that this buffer gives at the pin in its
+corner, found in the same session (``scripts/tile_views.tcl``; the edge is
+printed in each view's log). A chip that drives ``clk`` differently must
+write the views again with its own edge, and should time paths across the
+tile's edge flat, as flat timing does here.
 
 The kit has no layout for its SRAM models (``fakeram7_*``). Their cells in
 the GDS are empty, and sign-off took them as black boxes in DRC and LVS. The

@@ -20,5 +20,7 @@ set die_margin [expr {2 * $strap_pitch}]
 
 # CELLS
 set tap_master TAPCELL_ASAP7_75t_L
+# The buffer beside each tile clock pin in the array (array_cts.tcl); the tile's timing views are written with its edge at the clock pin (tile_views.tcl).
+set tile_tap_buffer BUFx16f_ASAP7_75t_SL
 set tie_low TIELOx1_ASAP7_75t_L/L
 set tie_high TIEHIx1_ASAP7_75t_L/H

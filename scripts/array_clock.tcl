@@ -214,11 +214,11 @@ proc tile_insertion {corner} {
   return [expr {($rise + $fall) / 2}]
 }
 
-# Taps by kind: tile taps drive tile clock pins, spine taps the trees of one column's registers. The trunk stage names them.
+# Taps by kind: tile taps drive one tile clock pin each (named for the tile's bank, north or south of the spine), spine taps the trees of one column's registers, lead taps the lead registers. The trunk stage names them.
 proc clock_taps {kind} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^clock_${kind}_(west|east)_\\d+\$" [$inst getName]]} {
+    if {[regexp "^clock_${kind}_(west|east)_\\d+(_north|_south)?\$" [$inst getName]]} {
       lappend taps $inst
     }
   }
@@ -437,6 +437,10 @@ proc report_taps {parasitics stage} {
     dict for {tap mean} [tap_means $arrivals $kind] {
       puts [format "  %-22s %7.1f ps" $tap $mean]
     }
+  }
+  # The edge at each tile clock pin, against which the tile's slow view was written (its log, views_slow.log).
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == nbe_tile" *] -filter "name == clk"] {
+    puts [format "  %-22s %7.1f ps edge (slow)" [string map {\\ ""} [get_full_name $pin]] [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]]
   }
 }
 

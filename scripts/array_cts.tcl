@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TRUNK
-# The clock enters at the south centre and runs up the middle channel to the spine centre. From there a line runs along the spine each way, with a repeater at every column but the nearest. Each column has two taps on its line: a tile tap for its north and south tile clock pins, and a spine tap that roots the tree of the spine registers nearest that column. The spine's trees so span one column each, and share the trunk and line with the tiles they talk to.
+# The clock enters at the south centre and runs up the middle channel to the spine centre. From there a line runs along the spine each way, with a repeater at every column but the nearest. Each column has three taps on its line: a tile tap beside the clock pin of its north tile and one beside that of its south tile, and a spine tap that roots the tree of the spine registers nearest that column. The spine's trees so span one column each, and share the trunk and line with the tiles they talk to.
 set clock_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
 set tile_pins {}
@@ -129,7 +129,7 @@ foreach iterm $register_pins {
 }
 puts "clock gates: $split copies for columns and parts of at most $gate_loads registers"
 
-# The trunk, its lines and taps are SLVT: the latest tile flop was clocked 625.5 ps after the clock pin at SS with the late derate, against 595 ps (flat timing on array-final-5), and six LVT buffers lie on that path ahead of the tile clock pin, each about 4 ps slower than the SLVT one at the trunk's loads (SS). The tile taps drive two tile clock pins over long wires, so they take the trunk's buffer too.
+# The trunk, its lines and taps are SLVT: the latest tile flop was clocked 625.5 ps after the clock pin at SS with the late derate, against 595 ps (flat timing on array-final-5), and six LVT buffers lie on that path ahead of the tile clock pin, each about 4 ps slower than the SLVT one at the trunk's loads (SS). The tile taps are the flow settings' tile_tap_buffer, the same SLVT buffer, whose edge the tile's views assume at the clock pin.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_net [clock_buffer clock_root $trunk_buffer $clock_net $trunk_x [$port_box yMax]]
 set trunk_net [clock_buffer clock_trunk $trunk_buffer $trunk_net $trunk_x [expr {$spine_centre / 2}]]
@@ -151,34 +151,12 @@ proc line_y {x} {
   }
   return $spine_centre
 }
-# A tile tap stands at the spine centre, the same wire length from its north and its south tile clock pin. Placed in the north channel instead, it clocked the south tiles of columns 0 and 1 48 ps after the north ones (array-cts-17). Where an SRAM covers the column's clock pin at the centre, the tap goes to the nearest point of the nearest free stretch of the centre line: a channel between SRAMs, or past the row's end. Free stretches keep the SRAMs' placement halo and a micron for the buffer.
-set core [$block getCoreArea]
-set free [list [list [$core xMin] [$core xMax]]]
-set keep [ord::microns_to_dbu [expr {$ram_halo + 1.0}]]
-foreach box $ram_boxes {
-  if {[$box yMin] >= $spine_centre || [$box yMax] <= $spine_centre} continue
-  set free [concat {*}[lmap stretch $free {
-    lassign $stretch from to
-    set parts {}
-    if {[$box xMin] - $keep > $from} { lappend parts [list $from [expr {min($to, [$box xMin] - $keep)}]] }
-    if {[$box xMax] + $keep < $to} { lappend parts [list [expr {max($from, [$box xMax] + $keep)}] $to] }
-    if {[$box xMax] + $keep <= $from || [$box xMin] - $keep >= $to} { set parts [list $stretch] }
-    set parts
-  }]]
-}
-proc tap_x {x} {
-  global free
-  set best ""
-  foreach stretch $free {
-    lassign $stretch from to
-    if {$to <= $from} continue
-    set point [expr {min(max($x, $from), $to)}]
-    if {$best eq "" || abs($point - $x) < abs($best - $x)} {
-      set best $point
-    }
-  }
-  return $best
-}
+# TILE TAPS
+# Each tile clock pin has a tap of its own, placed in the spine beside the pin, so that the pin's edge is the tap's edge into the tile's own clock net with a few microns of wire, the same at every tile. The tile's timing views are written with that edge at the pin (tile_views.tcl). One tap at the spine centre for both tiles of a column drove each pin over 65 um or more of wire, and the twelve pins saw 49.6 to 98.4 ps at SS (array-final-11), while a view carries one edge: paths out of some tiles and into others then read better at the top than in flat timing (-25.9 ps flat into tile 10 on array-final-12). The wire from the line to each tap keeps the length that the pin's wire had, so the path has as many stages as before.
+set tile_tap_master [[ord::get_db] findMaster $tile_tap_buffer]
+set tap_width [$tile_tap_master getWidth]
+set tap_height [$tile_tap_master getHeight]
+set tap_inset [ord::microns_to_dbu [expr {2 * $row_height}]]
 set spine_nets [dict create]
 set line_nets [dict create]
 foreach side {west east} {
@@ -194,12 +172,10 @@ foreach side {west east} {
     if {$index > 0} {
       set line_net [clock_buffer clock_line_${side}_$index $trunk_buffer $line_net $x $y]
     }
-    set tap_x [tap_x $x]
-    if {$tap_x != $x} {
-      puts [format "clock line: the tile tap of the column at x %.1f um stands at x %.1f um, off the SRAMs" [ord::dbu_to_microns $x] [ord::dbu_to_microns $tap_x]]
-    }
-    set tap_net [clock_buffer clock_tile_${side}_$index $trunk_buffer $line_net $tap_x $spine_centre]
     foreach iterm [dict get $columns [lindex $column_xs [nearest_column $x]]] {
+      set bank [expr {[[$iterm getInst] getOrient] eq "MX" ? "south" : "north"}]
+      set tap_y [expr {$bank eq "north" ? $spine_top - $tap_inset - $tap_height : $spine_bottom + $tap_inset}]
+      set tap_net [clock_buffer clock_tile_${side}_${index}_$bank $tile_tap_buffer $line_net [expr {[pin_x $iterm] - $tap_width / 2}] $tap_y]
       $iterm disconnect
       $iterm connect $tap_net
     }

@@ -15,7 +15,14 @@ constrain
 report_corners "routed"
 set slew_misses [slew_violations]
 puts "routed: $slew_misses pins over the slew limit"
-# The pins over the limit on the extracted wires, each with the cell that drives it, for the second look below.
+# The pins over the limit, less the 10% margin of the repair below, on the extracted wires, each with the cell that drives it, for the second look below. The margin counts here too: on the eleventh pass place61851/A was under the limit on the trim's extraction, so the touch-up left it, and sign-off's own extraction read 151.8 ps (signoff_array_12). The limit is the SDC's design-wide set_max_transition, read from the SDC file, and is set back once the list is made.
+set sdc_file [open $::env(SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {\nset_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> slew_limit]} {
+  error "$::env(SDC) sets no design-wide set_max_transition"
+}
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
 set routed_slew_pins [dict create]
 foreach pin_name [slew_violator_pins] {
   if {[get_pins -quiet $pin_name] eq ""} continue
@@ -24,6 +31,8 @@ foreach pin_name [slew_violator_pins] {
     dict set routed_slew_pins $pin_name [$driver getName]
   }
 }
+set_max_transition $slew_limit [current_design]
+puts [format "routed: %d pins over %.0f ps, 90%% of the limit, noted with their drivers" [dict size $routed_slew_pins] [expr {0.9 * $slew_limit}]]
 
 set before [placement_snapshot]
 

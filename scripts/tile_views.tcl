@@ -22,10 +22,22 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-# The top's tile taps reach each tile's clock pin over a wire, so the pin sees a slow edge: on the tenth pass's top (array-final-11), 49.6 to 98.4 ps at SS and 42.1 to 93.5 ps at FF over the twelve tiles. The view's tables are indexed by output load only, and the tile's own clock tree is slower on a slower edge, so a view written with an ideal edge at the pin gave clk to sf_data[5] about 11 ps short of the flat netlist, and the top's timing through tile outputs read about 14 ps better than flat timing (sta sessions on array-final-11). Each view is therefore written with an edge at the clock pin that leaves the top's timing on the safe side for the check that its corner serves: at SS, which serves setup, slightly above the slowest edge measured, so that paths out of a tile start no earlier than they do flat; at FF, which serves hold, the ideal edge, the earliest start for paths out of a tile; at TT, which serves power, near the middle of the measured range. Flat timing, every tile as its routed netlist, stays the measure of paths into and out of the tiles.
-set clock_edge [dict get {slow 100 typical 70 fast 0} $corners]
+# The array drives each tile clock pin from a tap of its own beside the pin (the flow settings' tile_tap_buffer, array_cts.tcl), so every pin sees that buffer's edge into the tile's clock net, with a few microns of wire. The view is written with that edge at the pin: the edge is found here, in this corner, with the tap buffer as the pin's driving cell, and the driving cell is then taken off again, since write_timing_model would count its delay into every arc. Before the taps stood beside the pins, one tap drove two pins over long wires, the twelve pins saw 49.6 to 98.4 ps at SS (array-final-11), and no single edge in the view matched every tile: at 100 ps the paths into the faster tiles read up to 14.9 ps better at the top than flat (array-final-12). The tap's own input edge is taken as tap_input_edge, a value within the range that the array's lines give at SS; the output edge changes little with it.
+set tap_input_edge 50
+sdc_set_driving_cell -lib_cell $tile_tap_buffer -pin Y -input_transition_rise $tap_input_edge -input_transition_fall $tap_input_edge [get_ports clk]
+set clock_edge [tcl::mathfunc::max [get_property [get_ports clk] slew_max_rise] [get_property [get_ports clk] slew_max_fall]]
+if {![string is double -strict $clock_edge] || $clock_edge <= 0} {
+  error "no clock edge at the tile clock pin with $tile_tap_buffer as its driving cell: '$clock_edge'"
+}
+# A driving cell of NULL removes the tap buffer from the pin again (the set_driving_cell command has no option for that).
+foreach port [get_ports clk] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
 set_input_transition $clock_edge [get_ports clk]
-puts "timing view $corners: clock edge at the pin $clock_edge ps"
+if {abs([get_property [get_ports clk] slew_max_rise] - $clock_edge) > 0.01} {
+  error "the clock pin's edge reads [get_property [get_ports clk] slew_max_rise] ps after the driving cell was taken off, not $clock_edge ps"
+}
+puts [format "timing view %s: clock edge at the pin %.1f ps, from %s" $corners $clock_edge $tile_tap_buffer]
 write_timing_model -library_name nbe_tile_$corners $views/nbe_tile_$corners.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/nbe_tile.lef
