@@ -59,6 +59,14 @@ table below keeps release 1.0's figures (commit 59a94fc), the one whole run
 in which both levels passed sign-off; `runs/array_back_end.rst`, "Tenth
 pass" and "Eleventh pass", has the runs of 67f27ad and 92b4873.
 
+The twelfth pass (commit 66949c1) gives each tile clock pin a tap of its
+own beside the pin, so that every pin sees the same edge, writes each
+tile view with the edge that this tap gives at the pin in its corner, and
+lets the touch-up split routed nets within its 10% slew margin. Its whole
+`make CORES=8 ROUTE_CORES=14 signoff` from a clean checkout of 329566d
+(pending emptied for it) started on 2026-12-24 at 00:27 UTC and is in
+progress; until it ends, the figures above stand.
+
 ## Targets and results
 
 | target | specification | measured | run |
