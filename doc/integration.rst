@@ -112,6 +112,16 @@ printed in each view's log). A chip that drives ``clk`` differently must
 write the views again with its own edge, and should time paths across the
 tile's edge flat, as flat timing does here.
 
+``write_timing_model`` leaves the SDC's timing derates out of every arc.
+A chip's timer derates the models' delay arcs as cell delays, but not their
+setup and hold arcs, so the tile's inside of a path into the tile would
+count at nominal delay there. From commit 206efa0 on,
+``scripts/tile_views.tcl`` raises each input's setup and hold values by the
+slack that the derates take from that input in the tile's own session (up
+to 34.5 ps at SS, 24.9 ps at TT and 19.6 ps at FF on the twelfth pass's
+routed tile; each view's log gives its figures). A chip that uses other
+derates must write the views again with its own SDC.
+
 The kit has no layout for its SRAM models (``fakeram7_*``). Their cells in
 the GDS are empty, and sign-off took them as black boxes in DRC and LVS. The
 chip's DRC and LVS must do the same. The kit's DRC deck reports only markers

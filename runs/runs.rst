@@ -848,6 +848,56 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - flat: setup −25.9 ps, broadcast −25.9 ps, stall −8.1 ps at SS, insertion 579.7 ps, skew 92.3 ps
+   * - array-cts-28
+     - 66949c1
+     - top
+     - twelfth pass, trial: the clock tree stage on the twelfth pass's own 7_scan.odb in a scratch folder, against the tile's early views, 4 threads; a tap beside each tile clock pin
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - edge 11.0 ps at every tile pin (tile 1 16.4 ps); tiles' flops 638.2 ps in the model; 2,247 delay buffers; 9 long-wire buffers on the centre and west line nets
+   * - array-groute-18
+     - 66949c1
+     - top
+     - twelfth pass, trial: global route of array-cts-28
+     - −85.7 (estimate)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - no overflow
+   * - tile-eco-12
+     - 329566d
+     - tile
+     - twelfth pass: whole make signoff from a clean checkout, from 00:27 UTC on 2026-12-24; tile as tile-eco-11 (690,848 vias; detailed route 70 minutes on this machine); signoff_tile_11 (--record): PASS
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - views' clock edge at the pin 16.3 ps SS, 12.3 ps TT, 11.2 ps FF
+   * - array-route-12
+     - 329566d
+     - top
+     - same run: clock tree 02:52 (array-cts-29: edge 15.1 ps at every tile pin, tile 1 19.3 ps; tiles' flops 648.8 ps in the model; 2,472 delay buffers), global route 03:06 (array-groute-19, no overflow), detailed route to 03:55
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 766,156 vias
+   * - array-eco-12
+     - 329566d
+     - top
+     - same run: ECO repair, whole re-route, to 05:20; the run was in its trim stage when the session's end stopped it, so no sign-off verdict for the top
+     - +0.3 (estimate)
+     - 0 (estimate)
+     - +7.0 at SS, +5.0 at FF (estimate)
+     - 0
+     - 0
+     - flat: setup −30.5 ps (a top path), broadcast +6.2 ps, stall −17.9 ps at SS, hold +2.3 ps, insertion 572.4 ps, skew 81.6 ps
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -872,4 +922,6 @@ tile-eco-10, array-place-12, array-scan-10, array-cts-26, array-groute-16,
 array-route-10, array-eco-10, array-trim-10, array-touch-3, array-final-11;
 eleventh pass, the clean-checkout run of 92b4873: tile-eco-11, array-cts-27,
 array-groute-17, array-route-11, array-eco-11, array-trim-11, array-touch-4,
-array-final-12).
+array-final-12; twelfth pass: array-cts-28 and array-groute-18 (trials), and
+the clean-checkout run of 329566d: tile-eco-12, array-cts-29, array-groute-19,
+array-route-12, array-eco-12).

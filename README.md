@@ -60,12 +60,24 @@ in which both levels passed sign-off; `runs/array_back_end.rst`, "Tenth
 pass" and "Eleventh pass", has the runs of 67f27ad and 92b4873.
 
 The twelfth pass (commit 66949c1) gives each tile clock pin a tap of its
-own beside the pin, so that every pin sees the same edge, writes each
-tile view with the edge that this tap gives at the pin in its corner, and
-lets the touch-up split routed nets within its 10% slew margin. Its whole
-`make CORES=8 ROUTE_CORES=14 signoff` from a clean checkout of 329566d
-(pending emptied for it) started on 2026-12-24 at 00:27 UTC and is in
-progress; until it ends, the figures above stand.
+own beside the pin and writes each tile view with the edge that this tap
+gives at the pin in its corner. Its whole `make CORES=8 ROUTE_CORES=14
+signoff` from a clean checkout of 329566d started on 2026-12-24 at 00:27
+UTC; detailed routing took about twice as long on this session's machine,
+so the run had reached the top's trim stage when the session ended and
+gave **no top sign-off verdict**. The tile again ended **SIGNOFF PASS**
+(signoff_tile_11, same figures). Every tile pin saw 15.1 ps at SS (tile 1
+19.3 ps) instead of 49.6 to 98.4 ps. Flat timing on the re-routed top,
+before the trim (array-eco-12), passed the broadcast (+6.2 ps), insertion
+(572.4 ps) and skew (81.6 ps), and missed the stall (-17.9 ps into tile 0)
+and a top-only path (-30.5 ps). The top's timing with the views still read
+paths into the tiles 23 to 43 ps better than flat: `write_timing_model`
+leaves the derates out, and the top does not derate setup and hold arcs.
+Commit 206efa0 folds the derates into the views' check values, which
+brings the gap within 13 ps on the same databases; no whole run has used
+it yet (`runs/array_back_end.rst`, "Twelfth pass"). CI (`.ci/run` on a
+fresh clone of 329566d with an empty HOME) took 2,187 s beside the run,
+exit status 0.
 
 ## Targets and results
 
@@ -117,7 +129,9 @@ Closed:
   timing across the levels, and a four-state Icarus reset check at both
   levels;
 - CI (`.ci/run` with an empty HOME from fresh clones of 92b4873, 1,245 s,
-  and of f2f577f, 1,154 s, both exit status 0).
+  of f2f577f, 1,154 s, and of 329566d, 2,187 s beside a whole run, each
+  exit status 0; not yet run on 206efa0, whose change lies in the tile
+  views that CI writes from the tile's global placement).
 
 Open (each miss stands in `signoff/pending` with its figure):
 - the whole `make signoff` from a clean checkout with SIGNOFF PASS at both
@@ -128,15 +142,16 @@ Open (each miss stands in `signoff/pending` with its figure):
   pin at 163.5 ps; flat -1.5 ps out of a tile) and the eleventh pass
   (setup -5.0 ps at `u_force_out/u_output_gate.icg_column_4_1`, one pin at
   151.8 ps; flat -25.9 ps on the broadcast into column 5 and -8.1 ps on the
-  stall). What limits it: the tile's timing view has one clock edge at its
-  pin while the top gives the twelve pins edges from about 50 to 100 ps, so
-  the top's own timing is optimistic on one side of some tiles whichever
-  edge the view carries (`runs/array_back_end.rst`, "Eleventh pass"). The
-  next step is a driver beside each tile's clock pin, so that every pin sees
-  about the same edge, with the view written at that edge, and trunk lines
-  with repeaters of their own, which the tree builder's long-wire repair
-  buffered in the eleventh pass and not in the tenth (tile pins 20 ps
-  later). The design is therefore **not signed off**;
+  stall); a fourth, of 329566d (twelfth pass), did not finish within the
+  session. What limits it: the top closes its paths into the tiles on the
+  tile's timing views, which read them better than flat timing does. Two
+  causes are found and mended: one clock edge in the view where the pins
+  saw 50 to 100 ps (a tap beside each pin since 66949c1: every pin at
+  about 15 ps), and the derates, which `write_timing_model` leaves out of
+  the check arcs (folded in since 206efa0). A gap of up to 13 ps either way
+  remains untraced, and the tree builder's long-wire repair still buffers
+  the trunk's centre and west line nets (9 buffers in the twelfth pass).
+  The design is therefore **not signed off**;
 - the net `clone_1_u_regs/u_table_gate.icg`, whose name holds a slash,
   loses its extracted parasitics when the flow's own sessions read the
   SPEF (OpenSTA STA-1650), so the flow times that one clock-gate net
