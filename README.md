@@ -64,8 +64,8 @@ own beside the pin and writes each tile view with the edge that this tap
 gives at the pin in its corner. Its whole `make CORES=8 ROUTE_CORES=14
 signoff` from a clean checkout of 329566d started on 2026-12-24 at 00:27
 UTC; detailed routing took about twice as long on this session's machine,
-so the run had reached the top's trim stage when the session ended and
-gave **no top sign-off verdict**. The tile again ended **SIGNOFF PASS**
+so the run was stopped in the top's trim stage at 06:24 UTC, to land the
+session, and gave **no top sign-off verdict**. The tile again ended **SIGNOFF PASS**
 (signoff_tile_11, same figures). Every tile pin saw 15.1 ps at SS (tile 1
 19.3 ps) instead of 49.6 to 98.4 ps. Flat timing on the re-routed top,
 before the trim (array-eco-12), passed the broadcast (+6.2 ps), insertion
@@ -130,8 +130,8 @@ Closed:
   levels;
 - CI (`.ci/run` with an empty HOME from fresh clones of 92b4873, 1,245 s,
   of f2f577f, 1,154 s, and of 329566d, 2,187 s beside a whole run, each
-  exit status 0; not yet run on 206efa0, whose change lies in the tile
-  views that CI writes from the tile's global placement).
+  exit status 0; and of 0b32895, with the views' derates of 206efa0,
+  2,506 s beside the run's trim, exit status 0).
 
 Open (each miss stands in `signoff/pending` with its figure):
 - the whole `make signoff` from a clean checkout with SIGNOFF PASS at both
