@@ -848,7 +848,11 @@ Resets
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
 Both are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. The configuration reset also
-holds the core's run control, through a second synchronizer on ``clk``. What
+holds the core's run control, through a second synchronizer on ``clk``. The
+registers on ``cfg_clk`` see the core reset through two flops on ``clk``
+that hold it until a ``cfg_clk`` edge has sampled it, so no synchronizer's
+output reaches a register of the other clock, and a core reset of any
+length aborts the run. What
 a reset of each domain alone does is given in "Naktong-NBE interface",
 section "Clocks and resets", and the order inside the array in the
 specification, section "Reset".
@@ -869,7 +873,8 @@ For the chip we ask:
 - the first transfer on a port when its ready output is high. Ready rises on
   the second or third edge of its clock after the reset pin rises;
 - a table access or ``CTRL.START`` only once ``STATUS.CORE_RESET`` reads 0,
-  since such an access answers SLVERR before;
+  up to three ``cfg_clk`` cycles after ``rst_n`` rises, since such an access
+  answers SLVERR before;
 - ``test_mode`` high only in test, with the clocks at the shift rate and each
   reset pulse low across two consecutive ``clk`` edges.
 

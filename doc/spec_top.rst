@@ -151,7 +151,8 @@ again. Its next state is the OR of these causes:
      - preload trigger, or any preload read, lookup or record load under way
      - R1, S5
    * - FIFO
-     - FIFO count at or above ``FIFO_THRESHOLD``
+     - FIFO count at or above ``FIFO_THRESHOLD``, or above ``DRAIN_ROOM``
+       with this cause raised in the cycle before
      - R2, R5
    * - hold
      - a swap tag will be in the tiles' last stage next cycle while the hold
@@ -272,7 +273,10 @@ FIFO count after this cycle's writes is at most the drain room: ``DRAIN_ROOM``
 (6) with the stall low, and ``FIFO_THRESHOLD`` − 2 (9) with the stall high.
 The smaller room keeps reduced records within their latency; the larger one
 lets a preload stall finish the drain, and no reduced record in flight during
-a stall counts as unstalled. A pull of a tile whose ``sf_valid`` is low
+a stall counts as unstalled. Once the count has reached the threshold, the
+FIFO cause holds the stall until the count is down to ``DRAIN_ROOM``. A stream
+that resumes then finds at most ``DRAIN_ROOM`` records ahead of it, as the
+latency derivation in "Pipeline" assumes. A pull of a tile whose ``sf_valid`` is low
 writes nothing. The record index is a count of pulls since the run start,
 which gives g·``N_TILES`` + k for tile k of group g. Stationary records
 therefore leave group by group in increasing index (R2, S6).
@@ -290,7 +294,9 @@ cycle after that group's tag has loaded the hold registers in which the drain
 has made its last pull, and the drain register, the FIFO, the output register
 and both tree stages are empty. The core then clears its run flag and raises
 a done level, which the registers see at their next edge: ``STATUS.RUN``
-falls and ``RUN_COUNT`` counts. ``ld_ready`` rises in the cycle after the run
+falls and ``RUN_COUNT`` counts. The done level falls with the request and
+only the configuration reset clears it, so a run that has ended still counts
+when a core reset follows before the registers have sampled it. ``ld_ready`` rises in the cycle after the run
 ends, and the pipeline stands stalled until the next start.
 
 Configuration side
@@ -324,6 +330,15 @@ used synchronously. The configuration reset also holds the core's run
 control, so it has a second synchronizer on ``clk``, and the core's control
 reset is the OR of the two synchronized resets on ``clk``.
 
+A synchronizer's output asserts with its pin, so it is asynchronous to the
+other clock, and no logic of the other domain reads it. The registers take
+the core reset from two flops on ``clk``. The first samples the core
+synchronizer's output, and the second holds the assertion until a
+``cfg_clk`` flop has seen it. Every register on ``cfg_clk`` therefore sees a
+core reset at the same edge, also a pulse shorter than a ``cfg_clk`` cycle.
+The core takes no run while either flop is set, so the request of an aborted
+run has been dropped before the core could take it again.
+
 .. list-table::
    :header-rows: 1
 
@@ -332,12 +347,13 @@ reset is the OR of the two synchronized resets on ``clk``.
      - inside the configuration side
    * - core alone
      - stall low, every valid bit, pointer, counter and the run flag clear,
-       tile ``rst_n`` low from the next cycle, SRAM contents and data
-       registers kept; ``id_ready``, ``ld_ready``, ``fo_valid`` low from the
-       first edge
-     - run request dropped without a count, an open table access answered
-       SLVERR, new table and ``CTRL.START`` accesses SLVERR,
-       ``STATUS.CORE_RESET`` reads 1 until the synchronizer releases
+       tile ``rst_n`` low from the next cycle, SRAM contents, data registers
+       and the done level of an ended run kept; ``id_ready``, ``ld_ready``,
+       ``fo_valid`` low from the first edge, and a load word taken at that
+       edge still written
+     - run request dropped, and counted only if the run had ended, an open
+       table access answered SLVERR, new table and ``CTRL.START`` accesses
+       SLVERR, ``STATUS.CORE_RESET`` reads 1 until the held reset falls
    * - configuration alone
      - as under a core reset, because the control reset follows it
      - every register, ``ATOM_COUNT`` and ``RUN_COUNT`` zero, all AXI ready
@@ -347,12 +363,10 @@ After either reset with ``test_mode`` low, ``ld_ready`` rises on the third
 ``clk`` edge after the pin rises, and after a configuration reset the AXI
 ready outputs rise on the third ``cfg_clk`` edge. The core can leave a
 configuration reset up to two ``clk`` cycles before the registers do; it
-stays idle then, because the run and table requests are still held low. A table access or ``CTRL.START`` carried
-out while ``STATUS.CORE_RESET`` still reads 1, that is within two ``clk``
-edges after ``rst_n`` rises, answers SLVERR. The configuration side is
-guaranteed to see a core reset, because the core synchronizer's output stays
-low over two consecutive ``clk`` edges, and one of them is a ``cfg_clk``
-edge.
+stays idle then, because the run and table requests are still held low. ``STATUS.CORE_RESET`` rises on the second or
+third ``clk`` edge after ``rst_n`` falls and falls on the fourth after it
+rises. A table access or ``CTRL.START`` carried out while it still reads 1
+answers SLVERR.
 
 Reset pulse width
 ~~~~~~~~~~~~~~~~~
@@ -361,11 +375,10 @@ The logic is reset only at the clock edges at which its reset is low. With
 ``test_mode`` low the pin clears its synchronizer at once, and the
 synchronizer keeps its output low until the second edge after the pin rises,
 so a pulse of any length resets its domain fully, even one that covers no
-edge. With ``test_mode`` high the pins reach the logic directly, so each
+edge. The configuration side sees every core reset, because the flop that
+reports it to the registers holds it until a ``cfg_clk`` edge has seen it. With ``test_mode`` high the pins reach the logic directly, so each
 pulse must be held low across at least two consecutive rising edges of
-``clk``, the two edges that a synchronizer gives in the functional mode. One
-of two consecutive ``clk`` edges is a ``cfg_clk`` edge, so the configuration
-side sees such a pulse too.
+``clk``, the two edges that a synchronizer gives in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +405,10 @@ leaves the design in a wrong state in two ways:
   through the idle stall and sends it out as the first reduced record of the
   next run. The top's assertion that the tiles' valid bits follow the tile
   mirror fails at that edge.
-- The configuration side samples the core reset only at ``cfg_clk`` edges.
-  A core reset at a ``clk`` edge between them leaves the run request set, so
-  the core starts the aborted run again. A configuration reset there clears
-  the core's run control and no register, so the run starts again as well.
+- A configuration reset at a ``clk`` edge between two ``cfg_clk`` edges
+  clears the core's run control and no register, so the run request stays
+  set and the core starts the aborted run again. A core reset there is seen
+  by the registers, through the held report.
 
 The functional mode holds ``test_mode`` at 0 in its constraints, so the
 direct paths from the reset pins are timed only in the shift mode, as paths

@@ -54,6 +54,9 @@ module nbe_array
   logic                                  config_reset_n;
   logic                                  config_reset_core_n;
   logic                                  control_reset;
+  logic                                  core_reset_sample;
+  logic                                  core_reset_report;
+  logic                                  core_reset_seen;
 
   // CONFIGURATION SIDE
   logic                                  write_request;
@@ -176,6 +179,20 @@ module nbe_array
 
   assign control_reset = ~core_reset_n | ~config_reset_core_n;
 
+  // CORE RESET FOR THE CONFIGURATION SIDE
+  // The core synchronizer asserts with the pin, so its output is asynchronous to
+  // cfg_clk. Two clk flops take its assertion, and the second holds it until a
+  // cfg_clk flop has seen it, so every register sees a core reset at one edge, even
+  // one shorter than a cfg_clk cycle.
+  always_ff @(posedge clk) begin
+    core_reset_sample <= ~core_reset_n;
+    core_reset_report <= core_reset_sample | (core_reset_report & ~core_reset_seen);
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    core_reset_seen <= core_reset_report;
+  end
+
   // AXI4-LITE AND REGISTERS
   nbe_axil u_axil (
     .cfg_clk       (cfg_clk),
@@ -215,7 +232,7 @@ module nbe_array
     .cfg_clk           (cfg_clk),
     .reset             (~config_reset_n),
     .scan_en           (scan_en),
-    .core_in_reset     (~core_reset_n),
+    .core_in_reset     (core_reset_report),
     .write_request     (write_request),
     .write_address     (write_address),
     .write_data        (write_data),
@@ -245,9 +262,11 @@ module nbe_array
   ) u_ctrl (
     .clk              (clk),
     .reset            (control_reset),
+    .config_reset     (~config_reset_core_n),
     .scan_en          (scan_en),
     .run_request      (run_request),
     .run_done         (run_done),
+    .reset_unseen     (core_reset_sample | core_reset_report),
     .table_busy       (table_busy),
     .atom_count       (atom_count),
     .run              (run),

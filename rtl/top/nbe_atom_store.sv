@@ -51,14 +51,15 @@ module nbe_atom_store
   assign accept = ld_valid & ld_ready;
   assign load_index = load_word[BC_INDEX +: ATOM_INDEX_BITS];
 
+  // A word taken at the first edge of a reset is still written, since ld_ready was
+  // high for that transfer.
   always_ff @(posedge clk) begin
     if (reset) begin
       ld_ready <= 1'b0;
-      load_valid <= 1'b0;
     end else begin
       ld_ready <= load_open;
-      load_valid <= accept;
     end
+    load_valid <= accept;
   end
 
   nbe_clock_gate u_load_gate (

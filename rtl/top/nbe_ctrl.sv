@@ -7,11 +7,13 @@ module nbe_ctrl
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       config_reset,   // configuration reset on clk
   input  logic                       scan_en,
 
   // RUN HANDSHAKE
   input  logic                       run_request,
   output logic                       run_done,
+  input  logic                       reset_unseen,   // core reset not yet seen by the registers
   input  logic                       table_busy,
   input  logic [ATOM_INDEX_BITS:0]   atom_count,
   output logic                       run,
@@ -84,15 +86,16 @@ module nbe_ctrl
 
   // RUN STATE
   // A run is taken only with the table port idle, and ends when the end-of-frame
-  // group has drained and every record has left the force port.
-  assign start = run_request & ~run & ~run_done & ~table_busy;
+  // group has drained and every record has left the force port. After a core reset
+  // no run is taken until the registers have seen the reset and dropped the request
+  // of the aborted run.
+  assign start = run_request & ~run & ~run_done & ~table_busy & ~reset_unseen;
   assign finish = run & final_group & ~job & output_idle & tree_idle;
   assign load_open = ~reset & idle_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       run <= 1'b0;
-      run_done <= 1'b0;
       opening <= 1'b0;
       inject <= 1'b0;
     end else begin
@@ -107,11 +110,18 @@ module nbe_ctrl
       end else if (finish) begin
         run <= 1'b0;
       end
-      if (finish) begin
-        run_done <= 1'b1;
-      end else if (~run_request) begin
-        run_done <= 1'b0;
-      end
+    end
+  end
+
+  // The done level survives a core reset until the registers have counted the run,
+  // because a reset right after the run's end can come before they sample it.
+  always_ff @(posedge clk) begin
+    if (config_reset) begin
+      run_done <= 1'b0;
+    end else if (finish) begin
+      run_done <= 1'b1;
+    end else if (~run_request) begin
+      run_done <= 1'b0;
     end
   end
 

@@ -49,6 +49,7 @@ module nbe_force_out
   logic [COUNT_BITS-1:0]      count;
   logic [COUNT_BITS-1:0]      count_written;
   logic                       take;
+  logic                       fifo_hold;
   logic [RECORD_BITS-1:0]     entry [FIFO_DEPTH];
   logic [RECORD_BITS-1:0]     head;
   logic [FO_BITS-1:0]         output_word;
@@ -135,7 +136,19 @@ module nbe_force_out
     end
   end
 
-  assign fifo_full = count >= COUNT_BITS'(FIFO_THRESHOLD);
+  // Once raised, the FIFO cause holds until the count is down to the unstalled drain
+  // room, so that a dense stream behind the stall does not keep records queued ahead
+  // of every later reduced record.
+  assign fifo_full = (count >= COUNT_BITS'(FIFO_THRESHOLD)) | (fifo_hold & (count > COUNT_BITS'(DRAIN_ROOM)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_hold <= 1'b0;
+    end else begin
+      fifo_hold <= fifo_full;
+    end
+  end
+
   assign drain_room = count_written <= (stall ? COUNT_BITS'(STALL_DRAIN_ROOM) : COUNT_BITS'(DRAIN_ROOM));
 
   // OUTPUT REGISTER

@@ -5,7 +5,7 @@ module nbe_regs
   input  logic                       cfg_clk,
   input  logic                       reset,
   input  logic                       scan_en,
-  input  logic                       core_in_reset,   // core reset synchronizer, sampled as a level
+  input  logic                       core_in_reset,   // core reset, registered on clk
 
   // REGISTER ACCESS
   input  logic                       write_request,
@@ -157,16 +157,17 @@ module nbe_regs
   end
 
   // RUN CONTROL
-  // A core reset aborts the run, which then does not count.
+  // A run that has ended counts even when a core reset follows at once; a core reset
+  // before its end aborts it, and it does not count.
   always_ff @(posedge cfg_clk) begin
     if (reset) begin
       run_request <= 1'b0;
       run_count <= '0;
-    end else if (core_in_reset) begin
-      run_request <= 1'b0;
     end else if (run_request & run_done) begin
       run_request <= 1'b0;
       run_count <= run_count + 1'b1;
+    end else if (core_in_reset) begin
+      run_request <= 1'b0;
     end else if (write_start) begin
       run_request <= 1'b1;
     end
