@@ -21,6 +21,9 @@ force record, the sum of that atom's pair forces over the group, and every
 valid stationary atom gives one stationary force record per run. The host adds
 all records by atom index to get the total nonbonded forces.
 
+An end of frame ends the run with its group, even when the groups have not yet
+reached ``ATOM_COUNT``. Atoms of later groups then give no stationary record.
+
 The run ends when the end-of-frame word has been evaluated and every record
 has left the force port. ``STATUS.RUN`` then falls, ``RUN_COUNT`` counts up and
 the atom load port is open again.
@@ -60,8 +63,9 @@ A reset of the core domain alone (``rst_n`` low, ``cfg_rst_n`` high):
 - makes every AXI4-Lite access to a core-side resource (table windows,
   ``CTRL.START``) complete with SLVERR and no effect. An access of that kind
   accepted before the reset and still open when it arrives also completes with
-  SLVERR. Configuration registers and ``STATUS`` stay accessible, and
-  ``STATUS.CORE_RESET`` reads 1.
+  SLVERR. Such a write may or may not have taken effect, and the other entries
+  of its NBFIX row keep their values. Configuration registers and ``STATUS``
+  stay accessible, and ``STATUS.CORE_RESET`` reads 1.
 
 A reset of the configuration domain alone (``cfg_rst_n`` low, ``rst_n``
 high):
@@ -122,7 +126,9 @@ Ports
      - scan test
 
 All three streaming ports use valid/ready: a transfer happens at a rising edge
-where both are high. Valid must not depend on ready. ``id_ready`` and
+where both are high. Valid must not depend on ready. Once valid is high, valid
+and data hold until the transfer, on the inputs (ID and load) and on ``fo_*``
+alike. The one exception is a reset, which drops ``fo_valid``. ``id_ready`` and
 ``ld_ready`` come straight from registers.
 
 ID stream
@@ -145,7 +151,10 @@ ID stream
    * - 15:13
      - zero
 
-``id_ready`` is low while no run is active and while the array stalls.
+``id_ready`` is low while no run is active, which for this port lasts from
+the end-of-frame word to the next start. It is also low while the two-entry
+skid buffer is full, so the array can take two words in a stall before
+``id_ready`` falls.
 A word is a pair word unless bit 12 is set. A pair word streams its atom
 against every tile of the current group, and it may end the group at the same
 time, so a group boundary costs no pair slot. End-of-group words may follow
@@ -163,16 +172,19 @@ The list must count each pair of atoms exactly once:
   Records), so they need no special treatment in the list.
 
 A streamed index at or above ``ATOM_COUNT`` reads whatever the atom store
-holds. It still gives one reduced record.
+holds. It still gives one reduced record, whose index is the index field of
+the word read.
 
 Atom load
 ---------
 
-``ld_ready`` is high only while no run is active and neither domain is in
-reset. An accepted word is written to the atom store at the address given by
-its own index field. Writing the same index twice keeps the last word. Loads
-and a ``CTRL.START`` can meet: a word accepted in the cycle in which the core
-takes the start is still written before the run reads the store.
+``ld_ready`` is high only while no run is active and the core is out of
+reset. After a configuration reset it can rise up to two ``clk`` cycles before
+the registers leave reset. An accepted word is written to the atom store at
+the address given by its own index field. Writing the same index twice keeps
+the last word. Loads and a ``CTRL.START`` can meet: a word accepted in the
+cycle in which the core takes the start is still written before the run reads
+the store.
 
 Force output
 ------------
@@ -205,8 +217,8 @@ independent of order.
 
 Unstalled, a reduced record is presented on ``fo_valid`` at most 44 cycles
 after its ID word was accepted. When ``fo_ready`` stays low, the output FIFO
-fills to its threshold and the array stalls; no record is lost or repeated,
-and ``id_ready`` falls within two cycles of the stall.
+fills to its threshold and the array stalls. No record is lost or repeated,
+and ``id_ready`` falls once the skid buffer is full.
 
 Records
 -------
@@ -255,6 +267,11 @@ multiple of four, reads 0 and answers SLVERR, and so does a write with
 and a read of ``CTRL`` also answer SLVERR, with no effect and read data 0.
 Reserved bits read 0.
 
+A register access is answered at the first ``cfg_clk`` edge after its
+handshake (for a write, the later of the address and data handshakes). The
+exception is a table access that the core carries out, which is answered only
+after its SRAM access.
+
 .. list-table::
    :header-rows: 1
 
@@ -277,7 +294,8 @@ Reserved bits read 0.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``RUN``, bit 1 ``CORE_RESET``
+     - bit 0 ``RUN``, bit 1 ``CORE_RESET``. ``RUN`` reads 1 from the
+       ``CTRL.START`` response until the run ends or is aborted.
    * - 0x00C
      - ``RUN_COUNT``
      - RO
