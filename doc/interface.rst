@@ -55,17 +55,22 @@ in that mode is given in the specification, section "Reset pulse width".
 A reset of the core domain alone (``rst_n`` low, ``cfg_rst_n`` high):
 
 - aborts a run. Every slot, tag, stationary sum, FIFO entry and output record
-  is dropped, ``STATUS.RUN`` reads 0 and ``RUN_COUNT`` is unchanged;
+  is dropped, ``STATUS.RUN`` reads 0 and ``RUN_COUNT`` is unchanged. A run
+  that had ended before the reset still counts, also when ``RUN_COUNT`` had
+  not yet shown it;
 - keeps the contents of the atom store and of the parameter tables, and every
   configuration register;
 - holds ``id_ready``, ``ld_ready`` and ``fo_valid`` low from the first edge of
-  the reset until the synchronizer releases the core;
+  the reset until the synchronizer releases the core. A load word transferred
+  at that first edge is written;
 - makes every AXI4-Lite access to a core-side resource (table windows,
   ``CTRL.START``) complete with SLVERR and no effect. An access of that kind
   accepted before the reset and still open when it arrives also completes with
   SLVERR. Such a write may or may not have taken effect, and the other entries
   of its NBFIX row keep their values. Configuration registers and ``STATUS``
-  stay accessible, and ``STATUS.CORE_RESET`` reads 1.
+  stay accessible, and ``STATUS.CORE_RESET`` reads 1 until the fourth ``clk``
+  edge after ``rst_n`` rises. Every register sees the reset at the same
+  ``cfg_clk`` edge, however short the pulse.
 
 A reset of the configuration domain alone (``cfg_rst_n`` low, ``rst_n``
 high):
