@@ -296,13 +296,23 @@ tile-final: build/nbe_tile/final.gds build/nbe_tile/11_final.png tile-views-fina
 tile-views-final: build/nbe_tile/11_final.odb
 	$(MAKE) --no-print-directory TILE_VIEW_SOURCE=11_final $(TILE_VIEWS)
 
-.PHONY: synth place tile array floorplan-check floorplan-check-case design model-test early ci signoff clean
+.PHONY: synth place tile array floorplan-check floorplan-check-case array-floorplan-check array-floorplan-check-case design model-test early ci signoff clean
 synth: build/nbe_tile/1_synth.v build/nbe_array/1_synth.v
 tile: build/nbe_tile/6_place.odb build/nbe_tile/6_place.png
 array: build/nbe_array/6_place.odb build/nbe_array/6_place.png
 place: tile array
 
 floorplan-check: build/nbe_tile/floorplan_check.txt
+
+array-floorplan-check: build/nbe_array/floorplan_check.txt
+
+# The array's checker must fail on its damaged copy for the SRAM that turned and the force pin that left the east edge.
+array-floorplan-check-case: build/nbe_array/6_place.odb tests/cases/floorplan_bad_array.tcl
+	! LEVEL=nbe_array BUILD_DIR=build/nbe_array INPUT=$< SDC=constraints/nbe_array.func.sdc DONT_USE="$(DONT_USE)" \
+	  CASE=tests/cases/floorplan_bad_array.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/nbe_array/floorplan_check_case.txt 2>&1
+	grep -E '^(FAIL|pass|floorplan)' build/nbe_array/floorplan_check_case.txt
+	grep -q "^FAIL  each SRAM's pin edge faces a channel" build/nbe_array/floorplan_check_case.txt
+	grep -q '^FAIL  ID stream and atom load pins west, forces east, the rest south (fo_valid)' build/nbe_array/floorplan_check_case.txt
 
 # The checker must fail on this damaged copy of the placed tile, and for the pin that left the south edge.
 floorplan-check-case: build/nbe_tile/5_global_place.odb tests/cases/floorplan_bad_tile.tcl
@@ -360,15 +370,17 @@ early: build/nbe_tile/5_global_place.odb build/nbe_array/1_synth.v
 	signoff run signoff/nbe_array.toml --early build/nbe_array/1_synth.v --out build/signoff/nbe_array.early -j $(CORES)
 
 ci:
-	$(MAKE) TILE_VIEW_SOURCE=5_global_place EARLY_VIEW_SOURCE=5_global_place model-test design early floorplan-check floorplan-check-case xreset xreset-case
+	$(MAKE) TILE_VIEW_SOURCE=5_global_place EARLY_VIEW_SOURCE=5_global_place model-test design early floorplan-check floorplan-check-case xreset xreset-case \
+	  reset-crossing reset-crossing-case
 
 # SIGN-OFF
 # Two phases, each of two sides run side by side. First the tile is built and signed off beside the top's back end, which
 # needs the routed tile's views from its clock tree stage on; then the top is signed off beside the project's own checks,
 # which read only the final databases. The array's run reads the tile's verdict, so the tile's run ends in the first phase.
 # Each side keeps its thread count; the target fails if any check fails.
-OWN_CHECKS := tile-checks array-layout-check array-layout-check-case flat-timing flat-timing-case \
-  array-scan-sim array-scan-sim-case xreset xreset-case views-check views-check-case
+OWN_CHECKS := tile-checks array-floorplan-check array-floorplan-check-case array-layout-check array-layout-check-case \
+  flat-timing flat-timing-case array-scan-sim array-scan-sim-case xreset xreset-case reset-crossing reset-crossing-case \
+  views-check views-check-case
 TILE_SIGNOFF_JOBS ?= 4
 # The record check compares a run's figures with runs/signoff.csv, so a whole run writes its own figures there (SIGNOFF_RECORD= leaves them).
 SIGNOFF_RECORD ?= --record
@@ -392,6 +404,7 @@ clean:
 	rm -rf build/nbe_tile build/nbe_array build/signoff
 
 include tests/xreset/xreset.mk
+include tests/rdc/rdc.mk
 include tests/flat/flat.mk
 include tests/scan/array_scan.mk
 include flow/views.mk
