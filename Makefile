@@ -280,7 +280,8 @@ tile-scan-sim-case: $(SCAN_SIM)/broken.v $(SCAN_SIM)/cells.v tb/nbe_tile_scan_tb
 # CHECKS
 # CI holds the tile's global placement to the floorplan; the array is checked once it is legalized.
 build/nbe_tile/floorplan_check.txt: build/nbe_tile/5_global_place.odb
-build/nbe_array/floorplan_check.txt: build/nbe_array/6_place.odb
+build/nbe_array/floorplan_check.txt: build/nbe_array/6_place.odb | $(EARLY_VIEWS)
+build/nbe_array/floorplan_check.txt array-floorplan-check-case: export TILE_VIEWS_DIR := build/nbe_tile/views_cts
 build/%/floorplan_check.txt: $(call stamped,scripts/check_floorplan.tcl) $(call stamped,scripts/check_%.tcl)
 	LEVEL=$* BUILD_DIR=build/$* INPUT=$(filter %.odb,$^) SDC=constraints/$*.func.sdc DONT_USE="$(DONT_USE)" \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $@.log
@@ -307,7 +308,7 @@ floorplan-check: build/nbe_tile/floorplan_check.txt
 array-floorplan-check: build/nbe_array/floorplan_check.txt
 
 # The array's checker must fail on its damaged copy for the SRAM that turned and the force pin that left the east edge.
-array-floorplan-check-case: build/nbe_array/6_place.odb tests/cases/floorplan_bad_array.tcl
+array-floorplan-check-case: build/nbe_array/6_place.odb tests/cases/floorplan_bad_array.tcl | $(EARLY_VIEWS)
 	! LEVEL=nbe_array BUILD_DIR=build/nbe_array INPUT=$< SDC=constraints/nbe_array.func.sdc DONT_USE="$(DONT_USE)" \
 	  CASE=tests/cases/floorplan_bad_array.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/nbe_array/floorplan_check_case.txt 2>&1
 	grep -E '^(FAIL|pass|floorplan)' build/nbe_array/floorplan_check_case.txt

@@ -1,6 +1,7 @@
 # An SRAM is turned upside down, so that its pin edge faces no channel, and fo_valid moves to the west edge, where the floorplan check must find both.
 foreach inst [$block getInsts] {
   if {[string match fakeram7_* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R180
     break
   }
