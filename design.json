@@ -45,7 +45,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
+      "+test=stalls +seed=1 +seeds=3",
       "+test=edges",
       "+test=groups",
       "+test=count1000",

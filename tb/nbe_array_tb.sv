@@ -1,9 +1,9 @@
 // Self-checking testbench of the pair array against the model's cases.
 module nbe_array_tb;
-  import nbe_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import nbe_pkg::*;
 
   // CASE LIMITS
   localparam int MAX_ATOM_WORDS = 2048;
@@ -14,6 +14,9 @@ module nbe_array_tb;
   localparam int MAX_EDGES = 1 << 20;
   localparam int REPORT_LIMIT = 20;
   localparam int LATENCY_LIMIT = 44;
+  localparam int LATENCY_DERIVED = ARRAY_LATENCY + 1 + DRAIN_ROOM;   // skid backlog and drain room ahead
+  localparam real STALL_LOW = 0.20;
+  localparam real STALL_HIGH = 0.35;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -38,6 +41,8 @@ module nbe_array_tb;
   localparam int FO_STRETCHES = 3;
   localparam int FO_WINDOWS = 4;
   localparam int FO_HELD = 5;
+  localparam int FO_BURSTS = 6;
+  localparam int FO_PAUSE = 7;
 
   // ID STREAM POLICIES
   localparam int ID_STEADY = 0;
@@ -139,6 +144,7 @@ module nbe_array_tb;
   // RUN SETTINGS
   string       test_name;
   int          seed;
+  int          seed_count;
   real         period_ns;
   int          period_ps;
   int          core_drive_ps;
@@ -186,6 +192,11 @@ module nbe_array_tb;
   int                 fo_window_count;
   int                 fo_window_next;
   int                 fo_window_end;
+  int                 fo_pause_after;
+  int                 fo_pause_length;
+  int                 fo_pause_start;
+  int                 id_pause_at;
+  int                 id_pause_length;
 
   // RECORD TRACKING
   int     reduced_pointer;
@@ -203,6 +214,7 @@ module nbe_array_tb;
   int     pair_accept_edge [0:MAX_REDUCED-1];
   int     pair_present_edge [0:MAX_REDUCED-1];
   bit     id_ready_history [0:MAX_EDGES-1];
+  bit     stall_history [0:MAX_EDGES-1];
   int     run_start_edge;
   logic [15:0] run_count_before;
 
@@ -263,6 +275,12 @@ module nbe_array_tb;
     if (errors <= REPORT_LIMIT) begin
       $display("MISMATCH cycle %0d: %s", core_edges, message);
     end
+  endfunction
+
+  // A test's verdict line is printed even after the report limit.
+  function automatic void fail_result(input string message);
+    errors = errors + 1;
+    $display("MISMATCH cycle %0d: %s", core_edges, message);
   endfunction
 
   function automatic void fatal(input string message);
@@ -370,6 +388,9 @@ module nbe_array_tb;
           pair_accept_edge[pair_words] = core_edges;
         end
         pair_words = pair_words + 1;
+        if (pair_words == fo_pause_after) begin
+          fo_pause_start = core_edges;
+        end
       end
       if (id_words[id_pointer][ID_EOG]) begin
         if (group_ends < MAX_STATIONARY) begin
@@ -383,6 +404,9 @@ module nbe_array_tb;
       end
       id_pointer = id_pointer + 1;
       id_valid = 1'b0;
+      if (id_pointer == id_pause_at) begin
+        id_gap = id_pause_length;
+      end
       if (id_policy == ID_GAPS) begin
         if (random_range(0, 3) == 0) begin
           id_gap = random_range(1, 4);
@@ -446,6 +470,15 @@ module nbe_array_tb;
           end
         end
       end
+      FO_BURSTS: begin
+        if (fo_run_length == 0) begin
+          fo_run_level = !fo_run_level;
+          fo_run_length = fo_run_level ? random_range(40, 200) : random_range(6, 48);
+        end
+        fo_run_length = fo_run_length - 1;
+        fo_ready = fo_run_level;
+      end
+      FO_PAUSE: fo_ready = !(core_edges >= fo_pause_start && core_edges < fo_pause_start + fo_pause_length);
       default: fo_ready = 1'b0;
     endcase
     if (!fo_ready) begin
@@ -484,6 +517,9 @@ module nbe_array_tb;
   task automatic engine_sample();
     if (core_edges < MAX_EDGES) begin
       id_ready_history[core_edges] = (id_ready === 1'b1);
+`ifdef NBE_STALL_PROBE
+      stall_history[core_edges] = (dut.u_ctrl.stall === 1'b1);
+`endif
     end
     if (!checks_on) begin
       return;
@@ -812,6 +848,8 @@ module nbe_array_tb;
     first_stationary_edge = -1;
     group_ends = 0;
     fo_window_next = 0;
+    fo_pause_start = MAX_EDGES;
+    id_pause_at = -1;
     fo_pending = 1'b0;
     id_offer_cycles = 0;
     id_refused_cycles = 0;
@@ -918,36 +956,24 @@ module nbe_array_tb;
              case_name, id_pointer, reduced_pointer, stationary_pointer, run_start_edge, last_record_edge);
   endtask
 
-  // WORKLOAD FIGURES
+  // UNSTALLED LATENCY
   // Latency counts from the edge that accepts an ID word to the first cycle its record is on fo_valid.
   // With id_valid held high, every stall shows as id_ready low within two cycles, so a record met no stall
   // when id_ready stayed high from its accept to two cycles after it was presented, all before the last word.
   // Such a record presented before the first stationary record had no record waiting ahead of it in the FIFO.
-  task automatic report_workload();
-    logic [31:0] tiles;
-    int          latency;
-    int          latency_max;
-    int          latency_pipeline;
-    int          latency_all;
-    int          chosen;
-    int          chosen_pipeline;
-    logic        clean;
-    real         slots;
-    cfg_align();
-    read_register(ADDR_TILES, tiles);
-    $display("FIGURE tiles %0d", tiles);
-    slots = real'(N_TILES) * real'(pair_words);
-    $display("FIGURE pairs_per_cycle %0.4f", slots / real'(all_words));
-    $display("FIGURE pairs_per_cycle_streaming %0.4f", slots / real'(last_accept_edge - first_accept_edge + 1));
-    latency_max = 0;
-    latency_pipeline = 0;
-    latency_all = 0;
+  function automatic void unstalled_latency(output int chosen, output int largest, output int chosen_pipeline,
+                                            output int largest_pipeline, output int largest_all);
+    int   latency;
+    logic clean;
     chosen = 0;
+    largest = 0;
     chosen_pipeline = 0;
+    largest_pipeline = 0;
+    largest_all = 0;
     for (int i = 0; i < pair_words && i < MAX_REDUCED; i++) begin
       latency = pair_present_edge[i] - pair_accept_edge[i];
-      if (latency > latency_all) begin
-        latency_all = latency;
+      if (latency > largest_all) begin
+        largest_all = latency;
       end
       clean = pair_present_edge[i] + 2 < last_accept_edge;
       for (int e = pair_accept_edge[i]; e <= pair_present_edge[i] + 2 && e < MAX_EDGES; e++) begin
@@ -955,17 +981,35 @@ module nbe_array_tb;
       end
       if (clean) begin
         chosen = chosen + 1;
-        if (latency > latency_max) begin
-          latency_max = latency;
+        if (latency > largest) begin
+          largest = latency;
         end
         if (first_stationary_edge < 0 || pair_present_edge[i] < first_stationary_edge) begin
           chosen_pipeline = chosen_pipeline + 1;
-          if (latency > latency_pipeline) begin
-            latency_pipeline = latency;
+          if (latency > largest_pipeline) begin
+            largest_pipeline = latency;
           end
         end
       end
     end
+  endfunction
+
+  // WORKLOAD FIGURES
+  task automatic report_workload();
+    logic [31:0] tiles;
+    int          latency_max;
+    int          latency_pipeline;
+    int          latency_all;
+    int          chosen;
+    int          chosen_pipeline;
+    real         slots;
+    cfg_align();
+    read_register(ADDR_TILES, tiles);
+    $display("FIGURE tiles %0d", tiles);
+    slots = real'(N_TILES) * real'(pair_words);
+    $display("FIGURE pairs_per_cycle %0.4f", slots / real'(all_words));
+    $display("FIGURE pairs_per_cycle_streaming %0.4f", slots / real'(last_accept_edge - first_accept_edge + 1));
+    unstalled_latency(chosen, latency_max, chosen_pipeline, latency_pipeline, latency_all);
     if (chosen == 0) begin
       fail("no record met no stall, latency not measured");
     end else begin
@@ -989,21 +1033,73 @@ module nbe_array_tb;
     report_workload();
   endtask
 
-  // The stall itself is inside the array, so the run reports the backpressure that drives it and the cycles in
-  // which the ID port refused a word, both from the START write to the last record.
+  // One word is offered in every cycle, and fo_ready falls in random bursts, many of them long enough to fill
+  // the FIFO to its threshold. Each seed streams the whole workload case against its unstalled expected records.
   task automatic test_stalls();
-    int cycles;
-    int low;
     set_up_case("workload");
-    run_case(ID_GAPS, FO_QUARTER);
-    cycles = last_record_edge - run_start_edge;
+    for (int pass = 0; pass < seed_count; pass++) begin
+      random_state = 32'h2545f491 ^ (seed + pass);
+      fo_run_length = 0;
+      fo_run_level = 1'b0;
+      run_case(ID_STEADY, FO_BURSTS);
+      report_stalls(seed + pass);
+    end
+  endtask
+
+  // With a word offered in every cycle the skid buffer's head stays full from the second accepted word until
+  // the end-of-frame word, and id_ready is then the stall register delayed by one cycle. The bench counts the stall from
+  // id_ready over that window, so that the figure holds on netlists too; a build with NBE_STALL_PROBE also
+  // reads the register itself and compares the two in every cycle.
+  task automatic report_stalls(input int pass_seed);
+    int  window;
+    int  stalled;
+    int  low;
+    real fraction;
+    window = last_accept_edge - first_accept_edge - 2;
+    stalled = 0;
+    for (int e = first_accept_edge + 2; e < last_accept_edge; e++) begin
+      if (!id_ready_history[e]) begin
+        stalled = stalled + 1;
+      end
+    end
     low = last_record_fo_low - run_start_fo_low;
-    $display("RESULT stalls, seed %0d: fo_ready low in %0d of %0d cycles (%0.1f%%), %0d ID gap cycles", seed, low, cycles,
-             100.0 * real'(low) / real'(cycles), id_gap_cycles);
-    $display("RESULT stalls, seed %0d: id_ready low in %0d of the %0d cycles with an ID word offered (%0.1f%%)", seed,
-             id_refused_cycles, id_offer_cycles, 100.0 * real'(id_refused_cycles) / real'(id_offer_cycles));
+    fraction = real'(stalled) / real'(window);
+    $display("RESULT stalls, seed %0d: stall high in %0d of %0d cycles from the second ID word to the end of frame (%0.1f%%), fo_ready low in %0d cycles",
+             pass_seed, stalled, window, 100.0 * fraction, low);
+`ifdef NBE_STALL_PROBE
+    begin
+      int run_cycles;
+      int run_stalled;
+      int differ;
+      run_cycles = 0;
+      run_stalled = 0;
+      differ = 0;
+      for (int e = run_start_edge; e <= last_record_edge; e++) begin
+        run_cycles = run_cycles + 1;
+        if (stall_history[e]) begin
+          run_stalled = run_stalled + 1;
+        end
+      end
+      for (int e = first_accept_edge + 1; e < last_accept_edge - 1; e++) begin
+        if (stall_history[e] == id_ready_history[e + 1]) begin
+          differ = differ + 1;
+        end
+      end
+      $display("RESULT stalls, seed %0d: stall register high in %0d of %0d run cycles (%0.1f%%), %0d window cycles where id_ready is not the delayed stall",
+               pass_seed, run_stalled, run_cycles, 100.0 * real'(run_stalled) / real'(run_cycles), differ);
+      if (differ != 0) begin
+        fail_result($sformatf("seed %0d: id_ready is not the delayed stall register in %0d cycles, the port count is not the stall", pass_seed, differ));
+      end
+    end
+`else
+    $display("RESULT stalls, seed %0d: stall register not probed in this build", pass_seed);
+`endif
     $display("RESULT stalls, seed %0d: %0d reduced and %0d stationary records checked bit for bit against the unstalled workload's expected records",
-             seed, reduced_pointer, stationary_pointer);
+             pass_seed, reduced_pointer, stationary_pointer);
+    if (fraction < STALL_LOW || fraction > STALL_HIGH) begin
+      fail_result($sformatf("seed %0d: stall high in %0.1f%% of the window, outside %0.0f%% to %0.0f%%", pass_seed, 100.0 * fraction,
+                     100.0 * STALL_LOW, 100.0 * STALL_HIGH));
+    end
   endtask
 
   // First run: steady stream, measured preload gap, then fo_ready held low until id_ready stays low.
@@ -1062,6 +1158,44 @@ module nbe_array_tb;
     set_up_case("workload");
     run_case(ID_BURSTS, FO_STRETCHES);
     $display("RESULT stretches: fo_ready low in %0d cycles", fo_low_cycles);
+
+    set_up_case("dense");
+    latency_after_pause(40);
+    latency_after_pause(12);
+    latency_after_pause(20);
+    latency_after_pause(100);
+    latency_after_pause(300);
+    fo_pause_after = -1;
+  endtask
+
+  // A word in every cycle and fo_ready low for a while after the 60th pair word, so that the FIFO reaches its
+  // threshold. Once the stall has ended, no more than DRAIN_ROOM records may wait ahead of the dense stream,
+  // so the bound is the derived latency, one below the limit.
+  task automatic latency_after_pause(input int low_cycles);
+    int chosen;
+    int largest;
+    int chosen_pipeline;
+    int largest_pipeline;
+    int largest_all;
+    int late;
+    fo_pause_after = 60;
+    fo_pause_length = low_cycles;
+    run_case(ID_STEADY, FO_PAUSE);
+    unstalled_latency(chosen, largest, chosen_pipeline, largest_pipeline, largest_all);
+    late = 0;
+    for (int i = 0; i < pair_words && i < MAX_REDUCED; i++) begin
+      if (pair_present_edge[i] - pair_accept_edge[i] > LATENCY_DERIVED && pair_accept_edge[i] > fo_pause_start + low_cycles) begin
+        late = late + 1;
+      end
+    end
+    $display("RESULT fo_ready low %0d cycles after the 60th pair word: %0d of %0d records met no stall, largest %0d cycles, %0d records over %0d cycles accepted after fo_ready rose",
+             low_cycles, chosen, pair_words, largest, late, LATENCY_DERIVED);
+    if (chosen == 0) begin
+      fail_result($sformatf("fo_ready low %0d cycles: no record met no stall, latency not measured", low_cycles));
+    end else if (largest > LATENCY_DERIVED) begin
+      fail_result($sformatf("fo_ready low %0d cycles: unstalled latency %0d cycles after the FIFO stall exceeds the derived %0d (limit %0d)", low_cycles,
+                            largest, LATENCY_DERIVED, LATENCY_LIMIT));
+    end
   endtask
 
   // id_ready high for the last 30 cycles and at least 30 words before the group's last word.
@@ -1432,6 +1566,13 @@ module nbe_array_tb;
     // Complete run on the kept contents
     run_case(ID_STEADY, FO_ALWAYS);
 
+    // Run end just before a reset
+    run_end_resets();
+
+    // Load at the first edge of the reset
+    load_at_reset_edge(1'b0, 1'b0);
+    load_at_reset_edge(1'b0, 1'b1);
+
     // Table accesses still open when the reset arrives
     open_access_reset(table_address, 1'b1);
     open_access_reset(table_address, 1'b0);
@@ -1441,6 +1582,169 @@ module nbe_array_tb;
     // Shortest pulses in each mode
     short_core_reset(1'b0, table_address, table_value);
     short_core_reset(1'b1, table_address, table_value);
+  endtask
+
+  // RUN END AND CORE RESET
+  // The reset falls after edge E, E + 1 and E + 2, so that both cfg_clk phases meet it. A pause in the ID
+  // stream tries to move edge E itself.
+  task automatic run_end_resets();
+    logic [1:0] phases;
+    logic       phase;
+    phases = 2'b00;
+    for (int after_end = 0; after_end < 3; after_end++) begin
+      run_end_reset(0, after_end, phase);
+      phases[phase] = 1'b1;
+    end
+    run_end_reset(3, 0, phase);
+    phases[phase] = 1'b1;
+    if (phases != 2'b11) begin
+      fail_result($sformatf("a core reset met the run end in cfg_clk phases %b only", phases));
+    end
+  endtask
+
+  // Edge E is the one after which ld_ready is first seen high. rst_n falls in the low phase of clk after edge
+  // E + after_end, stays low for three cycles, and RUN_COUNT must then have counted the run.
+  task automatic run_end_reset(input int pause, input int after_end, output logic cfg_phase);
+    logic [31:0] status;
+    logic [31:0] count;
+    int          waited;
+    int          end_edge;
+    logic        cfg_end_phase;
+    start_run(ID_STEADY, FO_ALWAYS);
+    id_pause_at = id_count / 2;
+    id_pause_length = pause;
+    wait_records();
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(core_sample_ps * 1ps);
+      waited = waited + 1;
+      if (waited > 400) begin
+        fatal("ld_ready never rose after the last record");
+      end
+    end while (ld_ready !== 1'b1);
+    end_edge = core_edges;
+    cfg_end_phase = cfg_clk;
+    for (int i = 0; i < after_end; i++) begin
+      @(posedge clk);
+      #(core_sample_ps * 1ps);
+    end
+    cfg_phase = cfg_clk;
+    #((period_ps / 20) * 1ps);
+    rst_n = 1'b0;
+    ld_forbidden = 1'b0;
+    after_first_reset_edge();
+    core_wait(2);
+    #((period_ps * 7 / 10) * 1ps);
+    rst_n = 1'b1;
+    ports_held = 1'b0;
+    if (id_pointer != id_count || reduced_pointer != reduced_count || stationary_pointer != stationary_count) begin
+      fail($sformatf("run before the core reset incomplete: %0d of %0d ID words, %0d of %0d reduced, %0d of %0d stationary",
+                     id_pointer, id_count, reduced_pointer, reduced_count, stationary_pointer, stationary_count));
+    end
+
+    cfg_align();
+    waited = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      waited = waited + 1;
+      if (waited > 50) begin
+        fatal("STATUS.CORE_RESET stays 1");
+      end
+    end while (status[1]);
+    read_register(ADDR_RUN_COUNT, count);
+    $display("RESULT run end at edge E = %0d (%s cfg_clk edge), ID pause %0d, rst_n low after edge E + %0d (%s cfg_clk edge): STATUS %h, RUN_COUNT %0d, %0d before the run",
+             end_edge, cfg_end_phase ? "a" : "no", pause, after_end, cfg_phase ? "a" : "no", status, count, run_count_before);
+    if (status !== 32'h0) begin
+      fail($sformatf("STATUS %h after a run that ended before a core reset", status));
+    end
+    if (count[15:0] !== run_count_before + 16'd1) begin
+      fail_result($sformatf("RUN_COUNT %0d after a run that ended at edge E with rst_n falling after edge E + %0d (%s cfg_clk edge), expected %0d",
+                     count, after_end, cfg_phase ? "a" : "no", run_count_before + 16'd1));
+    end
+  endtask
+
+  // LOAD AT THE FIRST RESET EDGE
+  // The store copy of a streamed atom is spoiled first. The case's word is then offered so that its transfer
+  // is the reset's first clk edge, and only that load can make the next run's forces match.
+  task automatic load_at_reset_edge(input logic configuration, input logic late);
+    logic [STORE_BITS-1:0] good;
+    logic [31:0]           status;
+    string                 pin;
+    int                    victim;
+    int                    index;
+    int                    reset_edge;
+    int                    waited;
+    int                    errors_before;
+    logic                  cfg_phase;
+    pin = configuration ? "cfg_rst_n" : "rst_n";
+    victim = meeting_victim();
+    good = atom_words[victim];
+    index = int'(good[BC_INDEX +: ATOM_INDEX_BITS]);
+    ld_queue[0] = spoil(good);
+    ld_count = 1;
+    ld_pointer = 0;
+    ld_enable = 1'b1;
+    while (ld_pointer < 1) begin
+      pin_align();
+    end
+    ld_enable = 1'b0;
+    ld_queue[0] = good;
+    ld_pointer = 0;
+
+    pin_align_cfg();
+    if (late) begin
+      pin_align();
+    end
+    if (ld_ready !== 1'b1) begin
+      fail($sformatf("ld_ready low before the load that meets the %s reset", pin));
+    end
+    ld_enable = 1'b1;
+    #((period_ps / 2) * 1ps);
+    if (configuration) begin
+      cfg_rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+    end
+    after_first_reset_edge();
+    reset_edge = core_edges;
+    cfg_phase = cfg_clk;
+    ld_enable = 1'b0;
+    core_wait(3);
+    if (ld_pointer != 1 || ld_last_accept_edge != reset_edge) begin
+      fail_result($sformatf("the load of atom %0d was not transferred at the first edge of the %s reset", index, pin));
+    end
+    ports_held = 1'b0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    $display("RESULT load of atom %0d transferred at edge %0d, the first edge of %s low (cfg_clk %s edge)", index, reset_edge, pin,
+             cfg_phase ? "on a" : "between");
+
+    cfg_align();
+    waited = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      waited = waited + 1;
+      if (waited > 50) begin
+        fatal("STATUS.CORE_RESET stays 1");
+      end
+    end while (status[1]);
+    if (configuration) begin
+      write_case_registers(1'b0);
+    end
+    errors_before = errors;
+    run_case(ID_STEADY, FO_ALWAYS);
+    if (errors != errors_before) begin
+      fail_result($sformatf("the load of atom %0d taken at the first edge of the %s reset was not written to the atom store", index, pin));
+    end
+
+    // Restore the case's word
+    ld_pointer = 0;
+    ld_enable = 1'b1;
+    while (ld_pointer < 1) begin
+      pin_align();
+    end
+    ld_enable = 1'b0;
   endtask
 
   // A table access accepted before a core reset and still open when it arrives answers SLVERR.
@@ -1528,6 +1832,10 @@ module nbe_array_tb;
     // Complete run on the kept SRAM contents
     write_case_registers(1'b0);
     run_case(ID_STEADY, FO_ALWAYS);
+
+    // Load at the first edge of the reset
+    load_at_reset_edge(1'b1, 1'b0);
+    load_at_reset_edge(1'b1, 1'b1);
 
     // Shortest pulses in each mode
     short_cfg_reset(1'b0, first_address, first_value);
@@ -1889,6 +2197,8 @@ module nbe_array_tb;
     run_start_fo_low = 0;
     last_record_fo_low = 0;
     fo_window_count = 0;
+    fo_pause_after = -1;
+    fo_pause_length = 0;
     ld_enable = 1'b0;
     ld_count = 0;
     ld_pointer = 0;
@@ -1909,6 +2219,9 @@ module nbe_array_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("seeds=%d", seed_count)) begin
+      seed_count = 1;
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.941;
