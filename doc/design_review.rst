@@ -26,9 +26,10 @@ through the reset handling of the frozen RTL.
        address it shows in a stall, the preload has its own record register
        after the launch register, and replay cycles restore the stream's
        reads before the stall falls.
-     - top bench runs ``stalls`` (random quarter of cycles, bit for bit
-       against the unstalled forces) and the directed FIFO stall at each
-       preload edge
+     - top bench runs ``stalls`` (stall register high in 30% to 33% of the
+       stream's cycles over three seeds, in FIFO stalls at random times as
+       well as in preloads, bit for bit against the unstalled forces) and the
+       directed FIFO stall at each preload edge
    * - R2
      - Stationary records had no output slot: with the FIFO held they never
        left (deadlock), with it free a short group after a long one overwrote

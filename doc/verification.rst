@@ -111,11 +111,14 @@ Top runs
        figures below; it is also the activity for power
      - R2, R6, S6, latency limit
      - pass, 0.74 s
-   * - ``+test=stalls +seed=1``
-     - the same case and expected files with ``fo_ready`` low in a random
-       quarter of cycles and random gaps in ``id_valid``, bit for bit
+   * - ``+test=stalls +seed=1 +seeds=3``
+     - the same case and expected files with a word offered in every cycle
+       and ``fo_ready`` low in random bursts, for seeds 1, 2 and 3 in turn,
+       bit for bit; the stall must be high in 20% to 35% of the stream's
+       cycles
      - R1, S5
-     - pass, 1.3 s on 2026-12-22 (figures in "Figures of the stall run")
+     - pass, 3.9 s on the RTL of 0f955ee (figures in "Figures of the
+       stall run")
    * - ``+test=edges``
      - zero distance, cutoff, switching distance, both ends of the mask
        window, every exclusion class, NBFIX, 1-4 pairs, box wrap, charge
@@ -149,9 +152,10 @@ Top runs
      - a run held with ``fo_ready`` low for 400 cycles: ``id_ready`` must
        stay low and no word may be accepted; the directed preload-edge run
        below; a run of ``fo_ready`` stretches of 10 to 100 cycles against ID
-       bursts of 1 to 64 words; in all three no record lost or repeated
-     - R1, R5, S5
-     - pass, 3.9 s
+       bursts of 1 to 64 words; in all three no record lost or repeated;
+       then the latency after a FIFO stall (below)
+     - R1, R5, S5, latency limit
+     - pass, 6.9 s on the RTL of 0f955ee
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic, then ports held, run aborted,
        ``STATUS`` 2, ``RUN_COUNT`` unchanged, configuration readable and
@@ -162,18 +166,20 @@ Top runs
        accepted before a reset and open when it arrives answer SLVERR; then
        the shortest pulse of each mode in mid-traffic (below), each with the
        same load and table read, ``STATUS`` 0, ``RUN_COUNT`` unchanged and
-       a complete run after it
+       a complete run after it; runs whose end meets a reset, and a load at
+       the reset's first edge (below)
      - S4, S7, interface "Clocks and resets"
-     - pass, 0.45 s on 2026-12-22
+     - pass, 0.87 s on the RTL of 0f955ee
    * - ``+test=cfg_reset``
      - ``cfg_rst_n`` alone in mid-traffic, then every AXI4-Lite ready and
        valid output low, core ports held; a register write and a load in the
        first cycle after the reset; registers, ``ATOM_COUNT`` and
        ``RUN_COUNT`` zero; a complete run after rewriting the registers
-       only, on the kept SRAM contents; then the shortest pulse of each mode
-       in mid-traffic (below), each with the same checks and run
+       only, on the kept SRAM contents; a load at the reset's first edge
+       (below); then the shortest pulse of each mode in mid-traffic
+       (below), each with the same checks and run
      - S4, S7, interface "Clocks and resets"
-     - pass, 0.46 s on 2026-12-22
+     - pass, 0.60 s on the RTL of 0f955ee
    * - ``+test=access``
      - register reset values and field widths, an NBFIX row written entry
        by entry, every LJ, LJ 1-4 and NBFIX entry written with a random
@@ -187,10 +193,8 @@ Top runs
      - S2, interface "Registers" and "Access rules"
      - pass, 2.0 s
 
-All twelve top runs take 12.7 s together and the three tile runs 0.4 s, as
-timed by ``signoff``'s bench check. With the short reset pulses added, the
-top's twelve runs took 16.7 s together on 2026-12-22, on a machine that was
-running a layout beside them. We also ran every run of both benches
+The twelve top runs took 18.3 s together in ``signoff``'s bench check on the
+RTL of 0f955ee, and the three tile runs take 0.4 s. We also ran every run of both benches
 from random initial values of every flop, memory and bench variable
 (Verilator ``--x-initial unique``, three seeds for the top, two for the
 tile), as the gate-level check will, and all passed.
@@ -347,34 +351,119 @@ qualifies.
 Figures of the stall run
 ------------------------
 
-The ``stalls`` run streams the workload case with ``fo_ready`` low in each
-cycle with probability 1/4 and random gaps in ``id_valid``, and checks every
-record against the same expected records as the unstalled ``workload`` run.
-The stall register is not visible at the ports, so the bench counts the
-backpressure that raises it and the cycles in which the ID port refused a
-word, both from the cycle of the ``CTRL.START`` write to the last record.
-These are the figures of signoff's bench check on 2026-12-22:
+The ``stalls`` run streams the workload case with a word offered in every
+cycle. ``fo_ready`` alternates between high stretches of 40 to 200 cycles and
+low bursts of 6 to 48 cycles, so that most bursts fill the FIFO to its
+threshold, at random times and far from the preloads as well. Every record is
+checked against the unstalled ``workload`` run's expected records. The run
+does this for three seeds in turn (``+seed=1 +seeds=3`` gives seeds 1, 2 and
+3), because the bench already has the twelve runs that ``signoff`` allows.
+
+The bench counts the stall register from ``id_ready``. With a word offered in
+every cycle, the skid buffer's head stays full from the second accepted word
+until the end-of-frame word, and over that window ``id_ready`` is the stall
+register delayed by one cycle, because every stalled cycle fills the tail.
+The window leaves out the run's opening and the drain after the last word.
+The count needs no internal signal, so it holds on the netlists as well.
+``signoff`` does not let a bench reach inside the design, so only a build
+with ``NBE_STALL_PROBE`` defined reads ``u_ctrl.stall``. That build fails on
+any window cycle in which the two disagree, and it also counts the register
+from the ``CTRL.START`` write to the last record. The run fails when the
+window figure is below 20% or above 35%.
+
+These are the figures on the RTL of 0f955ee, from a Verilator build with the
+probe:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value
    * - seed
-     - 1 (``+seed=1``)
-   * - ``fo_ready`` low
-     - 980 of 4,047 cycles, 24.2%
-   * - ID gap cycles
-     - 1,369
-   * - ``id_ready`` low with an ID word offered
-     - 419 of 2,627 cycles, 15.9%
-   * - records compared, 128 bits each
+     - stall, stream window
+     - stall register, whole run
+     - ``fo_ready`` low
+     - records compared, 128 bits each
+   * - 1
+     - 948 of 3,154 cycles, 30.1%
+     - 958 of 3,235 cycles, 29.6%
+     - 485 cycles
+     - 2,208 reduced and 384 stationary, all equal
+   * - 2
+     - 1,105 of 3,311 cycles, 33.4%
+     - 1,119 of 3,380 cycles, 33.1%
+     - 571 cycles
+     - 2,208 reduced and 384 stationary, all equal
+   * - 3
+     - 1,050 of 3,256 cycles, 32.2%
+     - 1,064 of 3,325 cycles, 32.0%
+     - 531 cycles
      - 2,208 reduced and 384 stationary, all equal
 
-``signoff``'s gate-level check runs every run of the bench list, this one
-among them, on the synthesized and on the final netlist from three random
-starts and from all ones. Each of those eight simulations gave the same
-figures and passed on 2026-12-22 (see "What is not covered").
+The probe found no cycle in which ``id_ready`` differed from the delayed
+stall register. The 32 preloads of 15 cycles each (the interval that the
+backpressure run measures) give 480 of the window's stall cycles, so 468 to
+625 cycles per seed are FIFO stalls or the preload cycles that they
+lengthened. ``signoff``'s bench check, whose build has no probe, printed the
+same window figures.
+
+Latency after a FIFO stall
+--------------------------
+
+The specification derives the worst unstalled latency as ``ARRAY_LATENCY``
++ 1 + ``DRAIN_ROOM`` = 43 cycles (section "Pipeline"), because a stream that
+resumes after a FIFO stall finds at most ``DRAIN_ROOM`` records ahead of it.
+The backpressure run holds the design to that figure. The ``dense`` case sets
+``ATOM_COUNT`` to 48 and streams two groups of 400 atoms each, taken from the
+800 atoms loaded above the stationary ones. A word is offered in every
+cycle, and ``fo_ready`` is low for a set period after the 60th pair word is
+accepted, which fills the FIFO to its threshold. Records that met no stall
+are picked as in the workload run, and the run fails when one of them is
+presented more than 43 cycles after its word was accepted. Latency counts as
+in the workload run, where the bare pipeline gives 36 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fo_ready`` low
+     - records that met no stall
+     - largest latency, RTL of 9ae057f
+     - largest latency, RTL of 0f955ee
+   * - 40 cycles
+     - 654 (9ae057f), 658 (0f955ee) of 800
+     - 44 cycles (fail)
+     - 42 cycles
+   * - 12, 20, 100 and 300 cycles
+     - the same
+     - 44 cycles (fail)
+     - 42 cycles
+
+On 9ae057f the stall ended with 10 records in the FIFO, and the dense stream
+kept them there, so 337 records accepted after ``fo_ready`` rose took more
+than 43 cycles.
+
+Resets that meet a run's end or a load
+--------------------------------------
+
+The core reset run completes a run of the ``small`` case (``ATOM_COUNT`` 24,
+two groups, ``fo_ready`` high) and takes as edge E the ``clk`` edge after
+which ``ld_ready`` is first seen high. ``rst_n`` falls in the low phase of
+``clk`` after edge E, E + 1 or E + 2 and rises three cycles later. Once
+``STATUS.CORE_RESET`` reads 0, ``STATUS`` must read 0 and ``RUN_COUNT`` must
+have counted the run. A fourth run pauses the ID stream for three cycles
+halfway, to move edge E. In both RTL versions edge E was a ``cfg_clk`` edge in
+all four runs, so the two ``cfg_clk`` phases come from E and E + 1. On
+9ae057f the runs with the reset after E, after E + 1 and after the paused
+run's E were not counted, and the one after E + 2 was. On 0f955ee all four
+counted.
+
+Both reset runs also check a load at the reset's first edge. The store word of
+the first streamed atom with a nonzero force (atom 6 of ``small``) is spoiled
+by a normal load. The case's word is then offered with ``ld_ready`` high, and
+the reset pin falls in the low phase before the next edge, so that the word is
+transferred at the reset's first ``clk`` edge. This is done once with that
+edge a ``cfg_clk`` edge and once between two. After the reset a complete run
+must match the case, which it can only if the transferred word was written.
+On 9ae057f all four loads (two each for ``rst_n`` and ``cfg_rst_n``) were
+lost, and on 0f955ee all four were written.
 
 Directed stall at each preload edge
 -----------------------------------
@@ -542,9 +631,11 @@ array-cts-6, see runs/).
 What is not covered
 -------------------
 
-- The stall and the tiles' internal state are not observed. Stall coverage
-  rests on forces matching bit for bit and on the ``id_ready`` intervals
-  above.
+- The tiles' internal state is not observed. Apart from the stall run's
+  count, stall coverage rests on forces matching bit for bit and on the
+  ``id_ready`` intervals above.
+- The stall run has not yet been simulated by ``signoff``'s gate-level
+  check, so its figures on the netlists are not known.
 - The load in the cycle of ``CTRL.START`` is placed by a first run that
   finds the last cycle in which a load is accepted. A second run spoils that
   atom's store word, repeats the ``CTRL.START`` timing and loads the good
