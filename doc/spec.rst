@@ -98,6 +98,20 @@ Changes after the freeze:
   equal registers kept apart by ``(* keep *)``, and the cycle behaviour is
   unchanged. The lock, design, bench (latency 42 cycles), coverage and
   mutant checks pass on the changed RTL (commit 318ba61).
+- four mends in the top's control, made as one change (commit 0f955ee).
+  The FIFO cause of the stall holds until the FIFO count is down to
+  ``DRAIN_ROOM``. The done level of an ended run survives a core reset
+  until the registers have counted it. A load word taken at the first edge
+  of a reset is written. The registers take the core reset from two flops
+  on ``clk`` that hold it until a ``cfg_clk`` flop has seen it. Reason:
+  directed tests at the top's ports showed unstalled records presented 45
+  cycles after their ID word once a FIFO stall had ended, a run that ended
+  just before a core reset left out of ``RUN_COUNT``, and a load word
+  transferred at a reset's first edge lost, and the core synchronizer's
+  output, which asserts with the pin, reached 71 flops and clock-gate
+  latches on ``cfg_clk`` (the reset crossing check). The bench, the
+  four-state reset check and the reset crossing check pass on the changed
+  RTL.
 
 The die that the frozen RTL gives was first 694.656 x 457.056 um
 (317,497 um\ :sup:`2`, 1.52:1): two banks of six tiles of 103.68 x 164.16 um

@@ -291,8 +291,10 @@ assertion one edge after the pulse. With the assertion made a message in a
 copy of the RTL, all twelve tiles' valid bits were high at that edge and the
 tile mirror's was low. The same pulse across a ``cfg_clk`` edge then gave a
 stale reduced record (atom 20, from before the pulse) ahead of the next
-run's records, and one across the ``clk`` edge between two ``cfg_clk``
-edges left the run request set, so ``id_ready`` rose with no run started. The gate-level check has no
+run's records, and, on the RTL before commit 0f955ee, one across the
+``clk`` edge between two ``cfg_clk`` edges left the run request set, so
+``id_ready`` rose with no run started. Since that commit the registers see a
+core reset at any ``clk`` edge (specification, "Resets"). The gate-level check has no
 assertions, so there these records are what fails.
 
 Figures of the workload run
@@ -333,8 +335,8 @@ Figures of the workload run
 Latency counts from the edge that accepts an ID word to the first cycle in
 which its record is on ``fo_valid``. The bench cannot see the stall, so it
 picks the records from ``id_ready``. In the workload ``id_valid`` stays
-high, and the interface lets ``id_ready`` fall within two cycles of any
-stall. A record therefore met no stall when ``id_ready`` stayed high from its
+high, so the two-entry skid buffer is full and ``id_ready`` low within two
+cycles of any stall. A record therefore met no stall when ``id_ready`` stayed high from its
 accept to two cycles after it was presented, all before the last word of the
 run. These records include those that waited behind stationary records in
 the FIFO, because a drain in unstalled cycles is part of the unstalled
@@ -575,8 +577,9 @@ when its proof completes, which it did not on the whole array.
 Own checks of the layout
 ------------------------
 
-``signoff`` does not trace scan chains, time the two levels together or
-count cells across the hierarchy, so the project runs these checks itself.
+``signoff`` does not trace scan chains, time the two levels together,
+judge reset-domain crossings or count cells across the hierarchy, so the
+project runs these checks itself.
 Each has a damaged case in ``tests/cases/`` that it must fail, and its make
 target fails when the check fails or cannot run.
 
@@ -587,10 +590,18 @@ target fails when the check fails or cannot run.
      - target
      - what it judges
      - damaged case
-   * - floorplan
+   * - tile floorplan
      - ``floorplan-check``
-     - tile utilization, pin edge, outline, channels, pin sides
+     - tile utilization, keep-outs, pin edge, scan flops, routing layers, on
+       the tile's global placement (also in CI)
      - a pin moved off the south edge
+   * - array floorplan
+     - ``array-floorplan-check``
+     - outline, tiles upright and mirrored, spine, channels of at most
+       12 um between tiles, the SRAM row and each SRAM's pin edge facing a
+       channel, no cell on a tile or SRAM, pin sides, scan flops, routing
+       layers, on the placed top
+     - an SRAM turned by 180 degrees, ``fo_valid`` on the west edge
    * - tile layout
      - ``tile-layout-check``
      - insertion delay at most 300 ps and skew at most 60 ps inside the
@@ -622,6 +633,12 @@ target fails when the check fails or cannot run.
      - ``xreset``
      - no control output unknown after reset, in Icarus
      - a reset that is never asserted
+   * - reset crossing
+     - ``reset-crossing``
+     - no reset synchronizer's output reaches a flop, clock-gate latch or
+       macro of another clock through logic alone, on the top's RTL in
+       Yosys (also in CI)
+     - a ``clk`` synchronizer sampled by a ``cfg_clk`` flop
 
 The array scan simulation has two states only, so a floating scan input
 reads as a constant. That still fails its chain, which the cut case shows.
@@ -631,6 +648,12 @@ array-cts-6, see runs/).
 What is not covered
 -------------------
 
+- The reset crossing check reads structure only, on the RTL. It does not
+  judge pulse width or release, applies no case analysis, and sees neither
+  the inside of the tiles and SRAMs nor the netlists. No simulation with
+  delays has swept a reset pin across a ``cfg_clk`` edge, so the held core
+  reset that the registers now read rests on that check and on the
+  zero-delay reset runs.
 - The tiles' internal state is not observed. Apart from the stall run's
   count, stall coverage rests on forces matching bit for bit and on the
   ``id_ready`` intervals above.
