@@ -167,9 +167,10 @@ Top runs
        the shortest pulse of each mode in mid-traffic (below), each with the
        same load and table read, ``STATUS`` 0, ``RUN_COUNT`` unchanged and
        a complete run after it; runs whose end meets a reset, and a load at
-       the reset's first edge (below)
+       the reset's first edge (below); last, two pulses across a single
+       edge with ``test_mode`` high and no valid slot in the tiles (below)
      - S4, S7, interface "Clocks and resets"
-     - pass, 0.87 s on the RTL of 0f955ee
+     - pass, 0.73 s on the RTL of 7e2a078
    * - ``+test=cfg_reset``
      - ``cfg_rst_n`` alone in mid-traffic, then every AXI4-Lite ready and
        valid output low, core ports held; a register write and a load in the
@@ -248,9 +249,9 @@ accepts the second or third edge, as the interface states.
 Short reset pulses
 ------------------
 
-Each reset run ends with the shortest pulse that the specification allows in
-each mode (section "Reset pulse width"), applied when half of the run's
-reduced records have left, while the tiles hold valid slots. The
+Each reset run applies the shortest pulse that the specification allows in
+each mode (section "Reset pulse width") when half of the run's reduced
+records have left, while the tiles hold valid slots. The
 pulse starts 10% of a period after a ``cfg_clk`` edge, called edge 0 here:
 
 - with ``test_mode`` low the pin rises again half a period later, before
@@ -296,6 +297,44 @@ run's records, and, on the RTL before commit 0f955ee, one across the
 ``id_ready`` rose with no run started. Since that commit the registers see a
 core reset at any ``clk`` edge (specification, "Resets"). The gate-level check has no
 assertions, so there these records are what fails.
+
+A core reset across a single edge is outside the rule only for the tiles' sake,
+so the core reset run ends with two such pulses where no tile holds a valid
+slot. Each run is started with ``CTRL.START`` and offered no ID word, and
+``rst_n`` is low across one ``clk`` edge, called J here, four or five edges
+after ``id_ready`` rose, while the preload of group 0 still holds the
+stream. J is a ``cfg_clk`` edge in one run and the edge between two
+``cfg_clk`` edges in the other. The control logic is live again at edge J + 1
+while the run request is still set. At that edge only the first of the two
+flops that report the reset to the registers has seen it, and it alone keeps
+the core from taking the aborted run again. The bench requires the following:
+
+- ``id_ready``, ``ld_ready`` and ``fo_valid`` low after edge J;
+- ``id_ready`` low from edge J until the next ``CTRL.START``;
+- ``ld_ready`` high from edge J + 1, shown by a load offered in the cycle after
+  the pulse;
+- ``STATUS`` 0 once ``STATUS.CORE_RESET`` has fallen, and ``RUN_COUNT``
+  unchanged;
+- a complete run after it, with every record equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge J
+     - J after ``id_ready`` rose
+     - ``ld_ready`` rose on
+     - ``id_ready`` after the pulse
+     - next run
+   * - between two ``cfg_clk`` edges
+     - 4 edges
+     - first edge after J
+     - low in all 63 cycles
+     - 32 reduced and 24 stationary records equal
+   * - a ``cfg_clk`` edge
+     - 5 edges
+     - first edge after J
+     - low in all 62 cycles
+     - 32 reduced and 24 stationary records equal
 
 Figures of the workload run
 ---------------------------
@@ -515,6 +554,13 @@ below. The draw took no mutant in the new scan links, which the RTL bench
 cannot see (the tile's RTL ties its scan outputs low); the array scan shift
 simulation on the layout covers them.
 
+The top's mutant check on the RTL of 7e2a078 left one more survivor, the
+first flop of the core reset's report to the registers stuck at 0 in the run
+control's start condition. With the mutant the core takes the aborted run
+again at the edge after a single-edge reset with ``test_mode`` high. The
+single-edge pulses of the core reset run catch it on ``id_ready`` (section
+"Short reset pulses"). We have not run the mutant check again since.
+
 Each survivor of the previous runs got a better test, or an argument that no
 input in functional use shows it. We first built the benches with each
 caught mutant written into a copy of the RTL, and the runs named below
@@ -537,6 +583,11 @@ failed.
    * - top
      - NBFIX write data bit 141 (entry 4) inverted at the SRAM
      - caught by ``access`` (read back after each write)
+   * - top
+     - ``core_reset_sample`` stuck at 0 where the run control waits for the
+       registers to see a core reset
+     - caught by ``core_reset`` (single-edge pulses, ``id_ready`` high from
+       edge J + 1 in both ``cfg_clk`` phases)
    * - top
      - ``head_full`` of the ID skid buffer not reset
      - survives, shown by no input in functional use (below)

@@ -1480,6 +1480,106 @@ module nbe_array_tb;
     test_mode = 1'b0;
   endtask
 
+  // SINGLE-EDGE CORE RESET
+  // With test_mode high, rst_n is low across edge J alone, in the opening stall of a run that is offered no ID
+  // word, so no tile holds a valid slot. The control logic is live again at edge J + 1, while the run request
+  // is still set and the report to the registers has not risen yet, so only the first report flop keeps the
+  // core from taking the aborted run again there.
+  task automatic single_edge_core_reset(input logic on_cfg_edge);
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [1:0]  response;
+    logic        cfg_phase;
+    string       phase;
+    int          write_edge;
+    int          ready_edge;
+    int          reset_edge;
+    int          ready_after;
+    int          waited;
+    pin_align();
+    test_mode = 1'b1;
+
+    // Run taken with no ID word
+    cfg_align();
+    read_register(ADDR_RUN_COUNT, count);
+    run_count_before = count[15:0];
+    clear_run_tracking();
+    no_run = 1'b0;
+    write_edge = core_edges;
+    axi_write(ADDR_CTRL, 32'h1, 4'hF, response);
+    if (response !== OKAY) begin
+      fail($sformatf("START answered %b", response));
+    end
+    ld_forbidden = 1'b1;
+    waited = 0;
+    while (id_ready !== 1'b1) begin
+      @(posedge clk);
+      #(core_sample_ps * 1ps);
+      waited = waited + 1;
+      if (waited > 40) begin
+        fatal("id_ready never rose after START");
+      end
+    end
+
+    // Pulse across edge J
+    pin_align_cfg();
+    if (on_cfg_edge) begin
+      pin_align();
+    end
+    rst_n = 1'b0;
+    ld_forbidden = 1'b0;
+    after_first_reset_edge();
+    rst_n = 1'b1;
+    reset_edge = core_edges;
+    cfg_phase = cfg_clk;
+    phase = cfg_phase ? "a cfg_clk edge" : "between cfg_clk edges";
+    ready_edge = first_high_after(write_edge);
+    $display("RESULT rst_n low across edge %0d alone (%s) with test_mode 1, %0d edges after id_ready rose",
+             reset_edge, phase, reset_edge - ready_edge);
+    if (cfg_phase !== on_cfg_edge) begin
+      fail_result($sformatf("single-edge pulse at edge %0d in the wrong cfg_clk phase", reset_edge));
+    end
+
+    // Load in the first cycle after the pulse
+    offer_first_load();
+    pin_align();
+    ports_held = 1'b0;
+    wait_first_load(reset_edge);
+    check_ready_rise("ld_ready after a single-edge core reset", ld_last_accept_edge - 1 - reset_edge, ld_pointer == 1);
+    ld_enable = 1'b0;
+
+    // Registers once the reset is seen
+    cfg_align();
+    waited = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      waited = waited + 1;
+      if (waited > 50) begin
+        fatal("STATUS.CORE_RESET stays 1");
+      end
+    end while (status[1]);
+    read_expect(ADDR_STATUS, 32'h0, OKAY);
+    read_expect(ADDR_RUN_COUNT, {16'h0, run_count_before}, OKAY);
+    core_wait(40);
+
+    ready_after = 0;
+    for (int e = reset_edge; e < core_edges; e++) begin
+      if (id_ready_history[e]) begin
+        ready_after = ready_after + 1;
+      end
+    end
+    $display("RESULT after the single-edge core reset: STATUS %h, id_ready high in %0d of %0d cycles", status, ready_after,
+             core_edges - reset_edge);
+    if (ready_after != 0) begin
+      fail_result($sformatf("id_ready high in %0d cycles after rst_n was low across edge %0d alone (%s), so the aborted run started again",
+                            ready_after, reset_edge, phase));
+    end
+
+    run_case(ID_STEADY, FO_ALWAYS);
+    pin_align();
+    test_mode = 1'b0;
+  endtask
+
   task automatic offer_first_load();
     ld_queue[0] = atom_words[0];
     ld_count = 1;
@@ -1582,6 +1682,10 @@ module nbe_array_tb;
     // Shortest pulses in each mode
     short_core_reset(1'b0, table_address, table_value);
     short_core_reset(1'b1, table_address, table_value);
+
+    // Single-edge pulses with test_mode high and no valid slot
+    single_edge_core_reset(1'b0);
+    single_edge_core_reset(1'b1);
   endtask
 
   // RUN END AND CORE RESET
