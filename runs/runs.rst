@@ -898,6 +898,46 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - flat: setup −30.5 ps (a top path), broadcast +6.2 ps, stall −17.9 ps at SS, hold +2.3 ps, insertion 572.4 ps, skew 81.6 ps
+   * - tile-eco-13
+     - 0f955ee
+     - tile
+     - thirteenth pass: make signoff-tile in a fresh clone with an empty build folder, from 20:19 UTC on 2026-12-24; as tile-eco-12 (690,848 vias, detailed route 69 minutes); signoff_tile_12 (--record): PASS
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - views' clock edge at the pin 16.3 ps SS, 12.3 ps TT, 11.2 ps FF
+   * - array-place-13
+     - 0f955ee
+     - top
+     - same run: the top's mended RTL from synthesis (20:47) to placement (21:12) and scan (21:13, array-scan-11), against the tile's early views
+     - +26.6 (ideal clock)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 225,535 um2, 69%; array floorplan check: 13 of 13 items pass
+   * - array-route-13
+     - 0f955ee
+     - top
+     - same run: clock tree 22:35 (array-cts-30: edge 15.1 ps at every tile pin, tile 1 19.4 ps; tiles' flops 628.4 ps in the model; 4,176 delay buffers, 6,748 hold buffers), global route 22:51 (array-groute-20, no overflow, setup -57.8 ps SS estimate), detailed route to 23:50
+     - -115.7
+     - -6,992
+     - -24.0 at SS, -11.3 at FF
+     - 0
+     - 0
+     - 762,385 vias; 184 slew pins (the ECO stage's first timing)
+   * - array-eco-13
+     - 0f955ee
+     - top
+     - same run: ECO repair to 00:04, whole re-route to 01:00 (735,697 vias, no markers), flat timing 01:12; the run was stopped in its trim stage to land the session, so no sign-off verdict for the top
+     - +18.2 (estimate)
+     - 0 (estimate)
+     - +6.8 at SS, +5.0 at FF (estimate)
+     - 0
+     - 0
+     - flat: stall +25.1 ps, broadcast +29.1 ps (column 0), -2.6 ps (column 5), setup -30.6 ps at u_force_out/drain_force[6], hold -13.4 ps at a scan input, insertion 581.7 ps, skew 98.6 ps
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -924,4 +964,6 @@ eleventh pass, the clean-checkout run of 92b4873: tile-eco-11, array-cts-27,
 array-groute-17, array-route-11, array-eco-11, array-trim-11, array-touch-4,
 array-final-12; twelfth pass: array-cts-28 and array-groute-18 (trials), and
 the clean-checkout run of 329566d: tile-eco-12, array-cts-29, array-groute-19,
-array-route-12, array-eco-12).
+array-route-12, array-eco-12; thirteenth pass, the run of 0f955ee:
+tile-eco-13, array-place-13, array-scan-11, array-cts-30, array-groute-20,
+array-route-13, array-eco-13).
