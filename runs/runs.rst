@@ -938,6 +938,16 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - flat: stall +25.1 ps, broadcast +29.1 ps (column 0), -2.6 ps (column 5), setup -30.6 ps at u_force_out/drain_force[6], hold -13.4 ps at a scan input, insertion 581.7 ps, skew 98.6 ps
+   * - array-trim-12
+     - 0f955ee
+     - top
+     - same run: trim repair on the re-routed top to 01:24 (tile taps delayed by flat timing); stopped at 01:27 in the trim's whole re-route to land the session
+     - +16.0 (estimate)
+     - 0 (estimate)
+     - +9.3 at SS, +5.1 at FF (estimate)
+     - n/a
+     - n/a
+     - re-routed top before the repair: setup -43.3 ps, hold -13.4 ps SS, 15 slew pins
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -966,4 +976,4 @@ array-final-12; twelfth pass: array-cts-28 and array-groute-18 (trials), and
 the clean-checkout run of 329566d: tile-eco-12, array-cts-29, array-groute-19,
 array-route-12, array-eco-12; thirteenth pass, the run of 0f955ee:
 tile-eco-13, array-place-13, array-scan-11, array-cts-30, array-groute-20,
-array-route-13, array-eco-13).
+array-route-13, array-eco-13, array-trim-12).

@@ -94,7 +94,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   delay (581.7 ps) and skew (98.6 ps), and misses the broadcast into tile
   10 (-2.6 ps), setup over the whole design (-30.6 ps at
   `u_force_out/drain_force[6]`) and hold at one scan input (-13.4 ps),
-  which the trim stage is there to repair. The top's last sign-off,
+  which the trim stage is there to repair; its repair estimated setup
+  +16.0 ps at SS and hold +5.1 ps at FF before the re-route that was
+  stopped. The top's last sign-off,
   signoff_array_12 of the RTL before the mends, failed on setup (-5.0 ps)
   and one slew pin. The design is therefore **not signed off**. The build
   folder keeps every stage written, so a run of the same content goes on
