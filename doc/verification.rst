@@ -559,7 +559,8 @@ first flop of the core reset's report to the registers stuck at 0 in the run
 control's start condition. With the mutant the core takes the aborted run
 again at the edge after a single-edge reset with ``test_mode`` high. The
 single-edge pulses of the core reset run catch it on ``id_ready`` (section
-"Short reset pulses"). We have not run the mutant check again since.
+"Short reset pulses"). The mutant check of CI on a fresh clone of 16a0121,
+with those pulses, passes and leaves only the two survivors below.
 
 Each survivor of the previous runs got a better test, or an argument that no
 input in functional use shows it. We first built the benches with each

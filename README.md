@@ -71,7 +71,8 @@ Closed:
   "RTL freeze"); on the RTL of 7e2a078 `signoff`'s lock, design, bench,
   coverage and mutant checks pass for the top (run design-13), and the
   bench has since gained the test that catches that check's one new
-  survivor (commit 4d797c4; test plan, "Mutants");
+  survivor (commit 4d797c4), and the mutant check of CI on 16a0121 leaves
+  only the two survivors the test plan argues ("Mutants");
 - the tile, signed off again in the thirteenth pass (signoff_tile_12,
   SIGNOFF PASS, same figures as release 1.0);
 - the hand-off views of both levels (`make views`) and their read-back, as
@@ -82,8 +83,8 @@ Closed:
   levels, tile insertion delay, skew, SLVT share and layers, the top's SLVT
   share and layers, flat timing across the levels, a four-state Icarus
   reset check at both levels, and a reset crossing check on the top's RTL;
-- CI (`.ci/run` with an empty HOME on a fresh clone of 7e2a078: 2,256 s,
-  exit status 0).
+- CI (`.ci/run` with an empty HOME on fresh clones of 7e2a078, 2,256 s,
+  and of 16a0121, 2,113 s, each exit status 0).
 
 Open (each miss stands in `signoff/pending` with its figure):
 - the top of the current RTL (0f955ee and later) laid out and signed off.
