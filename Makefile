@@ -54,7 +54,7 @@ SETTINGS = scripts/load.tcl flow/settings.tcl flow/$(1)/settings.tcl
 
 # The array is synthesized, placed and stitched against the tile's early views, written from the tile's clock tree stage, so that
 # it need not wait for the tile's routing; from its own clock tree stage on it reads the routed tile's hand-off views.
-ARRAY_EARLY_STAGES := $(foreach stage,1_synth.v 2_floorplan.odb 3_pdn.odb 4_pins.odb 5_global_place.odb 6_place.odb 6_place.png 7_scan.odb,build/nbe_array/$(stage))
+ARRAY_EARLY_STAGES := $(foreach stage,1_synth.v 2_floorplan.odb 3_pdn.odb 4_pins.odb 5_global_place.odb 5_drain.odb 6_place.odb 6_place.png 7_scan.odb,build/nbe_array/$(stage))
 $(ARRAY_EARLY_STAGES): export TILE_VIEWS_DIR := build/nbe_tile/views_cts
 
 build/nbe_tile/2_floorplan.odb: build/nbe_tile/1_synth.v $(call stamped,scripts/tile_floorplan.tcl) $(call stamped,scripts/scan_swap.tcl) $(call stamped,scripts/vt_swap.tcl) $(call stamped,$(call SETTINGS,nbe_tile))
@@ -80,6 +80,14 @@ build/%/5_global_place.odb: build/%/4_pins.odb $(call stamped,scripts/global_pla
 
 build/%/6_place.odb: build/%/5_global_place.odb $(call stamped,scripts/detail_place.tcl)
 	$(call stage,$*,$<,detail_place)
+
+# The top's selects across three or more tile columns (the stationary drain) are placed beside their registers after global
+# placement and repaired from there (array_drain_place.tcl); the top's placement stage then reads that database.
+build/nbe_array/5_drain.odb: build/nbe_array/5_global_place.odb $(call stamped,scripts/array_drain_place.tcl)
+	$(call stage,nbe_array,$<,array_drain_place)
+
+build/nbe_array/6_place.odb: build/nbe_array/5_drain.odb $(call stamped,scripts/detail_place.tcl)
+	$(call stage,nbe_array,$<,detail_place)
 
 build/nbe_tile/6_place.png: build/nbe_tile/6_place.odb $(call stamped,scripts/layout_image.py)
 	python3 scripts/layout_image.py build/nbe_tile/6_place.def $@
