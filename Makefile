@@ -380,7 +380,7 @@ early: build/nbe_tile/5_global_place.odb build/nbe_array/1_synth.v
 
 ci:
 	$(MAKE) TILE_VIEW_SOURCE=5_global_place EARLY_VIEW_SOURCE=5_global_place model-test design early floorplan-check floorplan-check-case xreset xreset-case \
-	  reset-crossing reset-crossing-case
+	  reset-crossing reset-crossing-case route-markers-case
 
 # SIGN-OFF
 # Two phases, each of two sides run side by side. First the tile is built and signed off beside the top's back end, which
@@ -389,7 +389,7 @@ ci:
 # Each side keeps its thread count; the target fails if any check fails.
 OWN_CHECKS := tile-checks array-floorplan-check array-floorplan-check-case array-layout-check array-layout-check-case \
   flat-timing flat-timing-case array-scan-sim array-scan-sim-case xreset xreset-case reset-crossing reset-crossing-case \
-  views-check views-check-case
+  views-check views-check-case route-markers-case
 TILE_SIGNOFF_JOBS ?= 4
 # The record check compares a run's figures with runs/signoff.csv, so a whole run writes its own figures there (SIGNOFF_RECORD= leaves them).
 SIGNOFF_RECORD ?= --record
@@ -414,6 +414,7 @@ clean:
 
 include tests/xreset/xreset.mk
 include tests/rdc/rdc.mk
+include tests/route/route.mk
 include tests/flat/flat.mk
 include tests/scan/array_scan.mk
 include flow/views.mk

@@ -245,3 +245,38 @@ proc remove_changed_clock_wires {placement clock_pins stage} {
   }
   puts "$stage: wires of $stale changed clock nets removed, $kept clock nets keep theirs"
 }
+
+# ROUTING MARKERS
+# The detailed router ends after its last iteration with what it could not mend and leaves it in the database, so a stage
+# that hands its database to the final stage reads the router's marker report first: on the thirteenth pass the touch-up
+# ended with 231 markers (171 shorts, 40 end-of-line keep-outs, 11 metal spacing, 5 end-of-line spacing, 2 cut spacing,
+# 2 cut shorts; array-touch-5) and the final stage took them
+# on. Returns the count of each marker type; a line that is neither a marker's first line nor one of its detail lines stops
+# the stage, and so does a missing report.
+proc route_markers {report} {
+  if {![file readable $report]} {
+    error "marker report $report can't be read"
+  }
+  set counts [dict create]
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line $lines {
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      dict incr counts [string trim $type]
+    } elseif {[string trim $line] ne "" && ![regexp {^\t(srcs:|bbox = )} $line]} {
+      error "$report: line not understood: $line"
+    }
+  }
+  return $counts
+}
+
+# Stops the stage when the report lists any marker.
+proc require_no_markers {stage report} {
+  set counts [route_markers $report]
+  if {[dict size $counts] > 0} {
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    error "$stage: $total routing markers remain ([join [lmap {type count} $counts {set _ "$count $type"}] {, }]; $report)"
+  }
+  puts "$stage: no routing markers ($report)"
+}

@@ -223,6 +223,7 @@ for {set attempt 1} {1} {incr attempt} {
   puts "touch-up detailed route, attempt $attempt: DRT-1231 at $pin; $cleared nets of $inst_name routed again"
   global_route -end_incremental
 }
+require_no_markers touch-up $reports/10_touch_drc.rpt
 check_antennas
 if {![design_is_routed]} {
   error "the array has unrouted nets after the touch-up"
