@@ -941,13 +941,53 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
    * - array-trim-12
      - 0f955ee
      - top
-     - same run: trim repair on the re-routed top to 01:24 (tile taps delayed by flat timing); stopped at 01:27 in the trim's whole re-route to land the session
+     - same run: trim repair on the re-routed top to 01:24 (tile taps delayed by flat timing); stopped at 01:27 in the trim's whole re-route to land the session; on 2026-12-25 the same clone at c565081 (layout inputs as 0f955ee) went on with the whole re-route, 02:50 to 03:46 (744,470 vias, no markers)
      - +16.0 (estimate)
      - 0 (estimate)
      - +9.3 at SS, +5.1 at FF (estimate)
      - n/a
-     - n/a
+     - 0
      - re-routed top before the repair: setup -43.3 ps, hold -13.4 ps SS, 15 slew pins
+   * - signoff_tile_13
+     - c565081
+     - tile
+     - same run: make signoff's signoff-tile beside the trim's re-route; SIGNOFF PASS, 27 checks, 2,380 s
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - figures as signoff_tile_12
+   * - array-touch-5
+     - c565081
+     - top
+     - same run: touch-up of the re-routed trim; its detailed route stopped on DRT-1231 (u_bcast/g_column[1].launch_data[461]/SE), and the retry with that cell's nets cleared ended with 231 markers after 64 iterations, written at 04:46
+     - +5.1 (estimate)
+     - 0 (estimate)
+     - +9.7 at SS, +5.2 at FF (estimate)
+     - n/a
+     - 231 markers (171 shorts)
+     - routed trim before the repair: setup -55.0 ps SS at u_force_out/drain_force[2]; 54 cells changed, 103 nets; 774,763 vias
+   * - array-final-13
+     - c565081
+     - top
+     - same run: final stage on array-touch-5 at 04:50; signoff_array_13 stopped after 8 checks passed (lock, size, design, structure, placement, crossings, equiv, bench), since slack and drc would fail; own checks not run
+     - -35.4
+     - -224.1
+     - +10.4 at SS, +2.8 at FF
+     - n/a
+     - 231 markers (from array-touch-5)
+     - 227,545 um2, 70%; flat by hand, SS: setup -25.5 ps at u_force_out/drain_force[2] (six drain bits from g_tile[9] under 0), stall +42.4 ps, broadcast +35.0 ps, hold +10.4 ps, insertion 581.8 ps, skew 79.4 ps
+   * - array-drain-1
+     - 37b060c
+     - top
+     - the new drain placement stage (array_drain_place.tcl) on the thirteenth pass's global placement: 681 of 684 gates moved, 3,341 buffers removed, the nets' half-perimeter 245,633 um to 253,356 um
+     - +28.8 (ideal clock)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - worst setup at the 98 select registers +115.8 ps as placed, +56.4 ps after the move and repair (ideal clock, estimate)
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -976,4 +1016,5 @@ array-final-12; twelfth pass: array-cts-28 and array-groute-18 (trials), and
 the clean-checkout run of 329566d: tile-eco-12, array-cts-29, array-groute-19,
 array-route-12, array-eco-12; thirteenth pass, the run of 0f955ee:
 tile-eco-13, array-place-13, array-scan-11, array-cts-30, array-groute-20,
-array-route-13, array-eco-13, array-trim-12).
+array-route-13, array-eco-13, array-trim-12, signoff_tile_13, array-touch-5,
+array-final-13, array-drain-1).

@@ -25,11 +25,12 @@ the FIFO is down to the drain room, a run that ended just before a core
 reset still counts, a load word taken at a reset's first edge is written,
 and the registers on `cfg_clk` see the core reset through two flops on
 `clk` held until a `cfg_clk` edge has seen them. The tile is unchanged. The
-top of this RTL has not yet been through a whole run to sign-off: the run of
-0f955ee (thirteenth pass, `runs/array_back_end.rst`) is described in
-"Status". The top's layout figures below are therefore release 1.0's, of
-the RTL before the mends; the bench, tile and floorplan rows name the runs
-of the current RTL that made them.
+top of this RTL has been laid out to a final database once (thirteenth
+pass, array-final-13, `runs/array_back_end.rst`), which misses setup on the
+stationary drain and carries routing markers, and it has not been signed
+off (see "Status"). The top's layout figures below are therefore release
+1.0's, of the RTL before the mends; the bench, tile and floorplan rows name
+the runs of the current RTL that made them.
 
 ## Targets and results
 
@@ -73,8 +74,8 @@ Closed:
   bench has since gained the test that catches that check's one new
   survivor (commit 4d797c4), and the mutant check of CI on 16a0121 leaves
   only the two survivors the test plan argues ("Mutants");
-- the tile, signed off again in the thirteenth pass (signoff_tile_12,
-  SIGNOFF PASS, same figures as release 1.0);
+- the tile, signed off again in the thirteenth pass (signoff_tile_12 and,
+  on c565081, signoff_tile_13: SIGNOFF PASS, same figures as release 1.0);
 - the hand-off views of both levels (`make views`) and their read-back, as
   of release 1.0;
 - own checks, each seen to fail on its bad input: the floorplan checks of
@@ -88,20 +89,23 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 - the top of the current RTL (0f955ee and later) laid out and signed off.
-  The thirteenth pass's run of 0f955ee was stopped in the top's trim stage
-  to land the session (`runs/array_back_end.rst`, "Thirteenth pass"). Flat
-  timing on its re-routed top before the trim (array-eco-13) passes the
-  stall (+25.1 ps, where the twelfth pass missed it by 17.9 ps), insertion
-  delay (581.7 ps) and skew (98.6 ps), and misses the broadcast into tile
-  10 (-2.6 ps), setup over the whole design (-30.6 ps at
-  `u_force_out/drain_force[6]`) and hold at one scan input (-13.4 ps),
-  which the trim stage is there to repair; its repair estimated setup
-  +16.0 ps at SS and hold +5.1 ps at FF before the re-route that was
-  stopped. The top's last sign-off,
-  signoff_array_12 of the RTL before the mends, failed on setup (-5.0 ps)
-  and one slew pin. The design is therefore **not signed off**. The build
-  folder keeps every stage written, so a run of the same content goes on
-  from the trim stage;
+  The thirteenth pass's run (0f955ee, continued at c565081) reached a final
+  database, array-final-13, that misses setup by 35.4 ps at SS in the
+  flow's final report and by 25.5 ps in flat timing, on six bits of the
+  stationary drain from `g_tile[9]` into `u_force_out/drain_force`, and
+  carries 231 routing markers that its touch-up left after a retry on
+  DRT-1231 (array-touch-5). Flat timing on it passes the stall (+42.4 ps),
+  the broadcast (+35.0 ps), hold (+10.4 ps), insertion delay (581.8 ps)
+  and skew (79.4 ps). Its sign-off (signoff_array_13) was stopped after its
+  first eight checks had passed, before slack and drc. The design is
+  therefore **not signed off**. The drain's select gates stood between the
+  tiles that synthesis happened to group, so `g_tile[9]`'s bit ran 290 um
+  west and back; a new stage after the top's global placement
+  (`scripts/array_drain_place.tcl`, commit 37b060c) moves them into the box
+  between each tile output and its register, and the touch-up now stops on
+  routing markers (commit 8a96529). The fourteenth pass, a run of these
+  changes from the top's placement, is described in
+  `runs/array_back_end.rst`;
 - a whole `make signoff` takes more than a session on the machine of
   2026-12-24, where detailed routing takes about twice as long as on the
   machine of release 1.0 (tile 69 minutes, top about 50 and each of its two
@@ -110,6 +114,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   13 ps of flat timing on the twelfth pass's databases, and that gap is not
   traced; the tree builder's long-wire repair still buffers the trunk's
   centre and west line nets;
+- the touch-up's retry after DRT-1231 clears the named cell's nets and
+  routes again, and on array-touch-5 that second route began with 22,304
+  markers and ended with 231; the stage now stops on markers instead of
+  passing them on, and no better recovery from DRT-1231 is written;
 - the reset crossing check reads structure only; no simulation with delays
   has swept a reset pin across a `cfg_clk` edge;
 - the net `clone_1_u_regs/u_table_gate.icg`, whose name holds a slash,
