@@ -144,14 +144,14 @@ in `runs/array_back_end.rst` and `runs/runs.rst`.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and OpenSTA (`sta`), Yosys
-with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and `tclsh`.
 
     make ci          # the test command: model tests, signoff design, bench, coverage and
                      # mutant checks at both levels, early checks, the tile through global
                      # placement, the tile's floorplan check, the four-state reset check
-                     # and the reset crossing check
+                     # the reset crossing check and the touch-up's routing-marker check
     make tile        # tile through detailed placement, with its picture
-    make array       # top through detailed placement, with its picture
+    make array       # top through the drain placement and detailed placement, with its picture
     make tile-final  # tile to GDS and views (with the ECO stage)
     make array-eco   # the top's ECO stage: repair on extracted parasitics, full re-route
     make array-trim  # trim of the re-routed top: tile taps by flat timing, repair, full re-route
