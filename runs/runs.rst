@@ -977,7 +977,7 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - +10.4 at SS, +2.8 at FF
      - n/a
      - 231 markers (from array-touch-5)
-     - 227,545 um2, 70%; flat by hand, SS: setup -25.5 ps at u_force_out/drain_force[2] (six drain bits from g_tile[9] under 0), stall +42.4 ps, broadcast +35.0 ps, hold +10.4 ps, insertion 581.8 ps, skew 79.4 ps
+     - 227,545 um2, 70%; flat by hand, SS: setup -25.5 ps at u_force_out/drain_force[2] (six drain bits from g_tile[9] under 0), stall +42.4 ps, broadcast +35.0 ps, hold +10.4 ps, insertion 581.8 ps, skew 79.4 ps; FF: all pass, hold +4.6 ps, skew 75.3 ps
    * - array-drain-1
      - 37b060c
      - top
