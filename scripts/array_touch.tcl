@@ -142,13 +142,32 @@ repair_hold 5 5
 report_corners "after repair"
 puts "after repair: [slew_violations] pins over the slew limit"
 
-# Cells that stood before keep their place while the new and resized ones are legalized.
-set locked [legalize_new_cells $before]
-
+# PIN ACCESS OF THE NEIGHBOURS
+# The detailed router stopped on DRT-1231 at a pin of an unchanged scan flop in u_bcast's column 1 once a new or resized
+# cell had been legalized against it: launch_data[48]/SI in the seventh pass's trim, launch_data[461]/SE in this stage on
+# the thirteenth pass, where the retry below then routed far more than the nets it cleared (22,304 markers after its first
+# pass, 231 at its end, array-touch-5). New cells and cells of another footprint are therefore legalized with one free site
+# on each side, so that none of them stands against a pin of a cell that keeps its wires; the padding is taken off after.
 # A swap to another threshold voltage of the same cell at the same place keeps its wiring; every other change loses the wires of its nets.
 proc footprint {master} {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+    dpl::set_padding_inst $inst 1 1
+    lappend padded $inst
+  }
+}
+puts "touch-up: [llength $padded] new or resized cells legalized with one free site on each side"
+
+# Cells that stood before keep their place while the new and resized ones are legalized.
+set locked [legalize_new_cells $before]
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
+
 set changed {}
 set removed_cells [llength $hold_buffers]
 foreach inst [$block getInsts] {
