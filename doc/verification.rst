@@ -691,6 +691,14 @@ target fails when the check fails or cannot run.
        macro of another clock through logic alone, on the top's RTL in
        Yosys (also in CI)
      - a ``clk`` synchronizer sampled by a ``cfg_clk`` flop
+   * - routing markers
+     - ``route-markers-case``
+     - the touch-up stage stops when its detailed route leaves a marker, or
+       when the router's report can't be read or holds a line it doesn't
+       know (``require_no_markers``, in tclsh; also in CI); the check runs
+       inside the touch-up on every layout run
+     - a report of three markers of two types, a report with an unknown
+       line, a missing report (and an empty report, which must pass)
 
 The array scan simulation has two states only, so a floating scan input
 reads as a constant. That still fails its chain, which the cut case shows.
