@@ -85,7 +85,8 @@ Closed:
   share and layers, flat timing across the levels, a four-state Icarus
   reset check at both levels, and a reset crossing check on the top's RTL;
 - CI (`.ci/run` with an empty HOME on fresh clones of 7e2a078, 2,256 s,
-  and of 16a0121, 2,113 s, each exit status 0).
+  of 16a0121, 2,113 s, and of da61009, with the routing-marker case,
+  2,075 s, each exit status 0).
 
 Open (each miss stands in `signoff/pending` with its figure):
 - the top of the current RTL (0f955ee and later) laid out and signed off.
