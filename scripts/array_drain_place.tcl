@@ -83,24 +83,32 @@ proc select_slack {ends} {
 
 # Each gate goes to the mean origin of the registers that it feeds.
 set targets [dict create]
+set select_buffers [dict create]
 set groups [dict create]
 foreach end $selects {
   set register [get_cells -of_objects $end]
   set register_inst [sta::sta_to_db_inst $register]
   dict incr groups [regsub {\[\d+\].*$|\$.*$} [get_full_name $register] {}]
   foreach cell [get_fanin -to $end -flat -only_cells] {
-    if {![leaf $cell] || ![dict exists $downstream [get_full_name $cell]] || [sequential $cell] || [get_property $cell ref_name] eq "nbe_tile"} continue
-    dict lappend targets $cell [location $register_inst]
+    if {![leaf $cell] || [sequential $cell] || [get_property $cell ref_name] eq "nbe_tile"} continue
+    if {[get_property $cell is_buffer]} {
+      dict set select_buffers [get_full_name $cell] 1
+    } elseif {[dict exists $downstream [get_full_name $cell]]} {
+      dict lappend targets $cell [location $register_inst]
+    }
   }
 }
 dict for {group count} $groups {
   puts "drain placement: $count registers of $group reached from three or more columns"
 }
 
-# The timing-driven global placement buffered those nets for the old places of the gates: its buffers on the selects are
-# removed, the gates are moved, and the nets are repaired again from the new places.
+# The timing-driven global placement buffered those nets for the old places of the gates: every buffer in the registers'
+# fan-in is removed, on the tile data and on the select lines from u_ctrl alike, the gates are moved, and the nets are
+# repaired again from the new places. The first version removed only the buffers on the tile data: on the fourteenth pass's
+# routed top the worst drain path (drain_force[77], -26.2 ps at SS, array-route-14) then ran from u_ctrl/sf_ready[2]
+# through four placement buffers west to x = 224 um, where the gates had stood, and back east to the moved gate.
 set slack_before [select_slack $selects]
-set buffers {}
+set buffers [dict keys $select_buffers]
 set moves {}
 set kept {}
 set tile_output_set [dict create]
@@ -111,10 +119,6 @@ dict for {cell spots} $targets {
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst isFixed]} {
     error "cell [get_full_name $cell] on a select is fixed"
-  }
-  if {[get_property $cell is_buffer]} {
-    lappend buffers [get_full_name $cell]
-    continue
   }
   # The register side: the mean origin of the registers that the gate feeds.
   set rx [expr {[tcl::mathop::+ {*}[lmap spot $spots {lindex $spot 0}]] / double([llength $spots])}]
