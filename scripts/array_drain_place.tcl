@@ -92,7 +92,7 @@ foreach end $selects {
   foreach cell [get_fanin -to $end -flat -only_cells] {
     if {![leaf $cell] || [sequential $cell] || [get_property $cell ref_name] eq "nbe_tile"} continue
     if {[get_property $cell is_buffer]} {
-      dict set select_buffers [get_full_name $cell] 1
+      dict set select_buffers [get_full_name $cell] $cell
     } elseif {[dict exists $downstream [get_full_name $cell]]} {
       dict lappend targets $cell [location $register_inst]
     }
@@ -102,13 +102,46 @@ dict for {group count} $groups {
   puts "drain placement: $count registers of $group reached from three or more columns"
 }
 
-# The timing-driven global placement buffered those nets for the old places of the gates: every buffer in the registers'
-# fan-in is removed, on the tile data and on the select lines from u_ctrl alike, the gates are moved, and the nets are
-# repaired again from the new places. The first version removed only the buffers on the tile data: on the fourteenth pass's
-# routed top the worst drain path (drain_force[77], -26.2 ps at SS, array-route-14) then ran from u_ctrl/sf_ready[2]
-# through four placement buffers west to x = 224 um, where the gates had stood, and back east to the moved gate.
+# The timing-driven global placement buffered those nets for the old places of the gates. A buffer in the registers'
+# fan-in whose every endpoint is one of these registers serves the selects alone (the tile data, most of the select lines)
+# and is removed; the nets are repaired again from the gates' new places. A buffer that also leads elsewhere stays, since
+# its net serves other paths: the stall into the tiles (on the way to u_tree/quad_valid) and sf_ready into each tile. A
+# moved gate's input behind such buffers is joined instead to the net ahead of the first of them, so that it does not hang
+# at the far end of a chain laid for another load. Without that, the worst drain path on the fourteenth pass's routed top
+# (drain_force[77], -26.2 ps at SS, array-route-14) ran from u_ctrl/sf_ready[2] through four placement buffers west to
+# x = 224 um, toward tile 2 and where the gates had stood, and back east to the moved gate; and removing every buffer in
+# the fan-in (a trial on that pass's global placement) rebuffered the stall net and took its path into g_tile[10] from
+# the placement's worst +26.6 ps to +10.1 ps (ideal clock).
+set select_ends [dict create]
+foreach end $selects {
+  dict set select_ends $end 1
+}
+set removable {}
+set shared {}
+dict for {name cell} $select_buffers {
+  set alone 1
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach end [get_fanout -from $pin -flat -endpoints_only] {
+      if {![dict exists $select_ends $end]} {
+        set alone 0
+        break
+      }
+    }
+  }
+  if {$alone} {
+    lappend removable $name
+  } else {
+    lappend shared $name
+  }
+}
+set buffer_masters [dict create]
+foreach lib_cell [get_lib_cells */*] {
+  if {[get_property $lib_cell is_buffer]} {
+    dict set buffer_masters [get_name $lib_cell] 1
+  }
+}
 set slack_before [select_slack $selects]
-set buffers [dict keys $select_buffers]
+set buffers $removable
 set moves {}
 set kept {}
 set tile_output_set [dict create]
@@ -167,6 +200,48 @@ if {[llength $moves] == 0} {
 if {[llength $buffers] > 0} {
   remove_buffers {*}$buffers
 }
+
+# The net ahead of a chain of buffers: from the driver of a net, back through buffers to the first other driver.
+proc chain_root {net} {
+  global buffer_masters
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "" || ![dict exists $buffer_masters [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+set rehung 0
+foreach {inst x y} $moves {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set root [chain_root $net]
+    if {$root ne $net} {
+      $iterm disconnect
+      $iterm connect $root
+      incr rehung
+    }
+  }
+}
+puts "drain placement: [llength $shared] buffers kept, since they also lead elsewhere; $rehung gate inputs joined to the net ahead of their buffer chain"
 
 proc net_length {insts} {
   set nets [dict create]
