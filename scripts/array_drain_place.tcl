@@ -156,21 +156,38 @@ dict for {cell spots} $targets {
   # The register side: the mean origin of the registers that the gate feeds.
   set rx [expr {[tcl::mathop::+ {*}[lmap spot $spots {lindex $spot 0}]] / double([llength $spots])}]
   set ry [expr {[tcl::mathop::+ {*}[lmap spot $spots {lindex $spot 1}]] / double([llength $spots])}]
-  # The tile side: every tile output that reaches the gate. A path from such an output through the gate to the register
-  # makes no detour only while the gate stands in the box between the two; the boxes of all the gate's outputs share at
-  # least the register's place. The gate is moved to the nearest point of that common part, so that a gate whose tiles
-  # lie on one side of the register stays where it is.
+  # The sources: every tile output that reaches the gate, and every register of the top that starts a path into it (the
+  # select lines from u_ctrl). A path from a source through the gate to the register makes no detour only while the gate
+  # stands in the box between the two; the boxes of all the gate's sources share at least the register's place. The gate
+  # is moved to the nearest point of that common part. Counting the tile outputs alone (f360db2) kept a gate that joins two
+  # tiles on one side where it stood, and its select line then ran out to it and back: on the fourteenth pass's trial to
+  # global route (array-groute-22) the worst drain path, drain_force[82], went from u_ctrl/sf_ready[2] west to such a gate
+  # and through six repeaters back east (+38.9 ps on placement estimates, against +33.9 ps for array-groute-21).
   set x_low $rx
   set x_high $rx
   set y_low $ry
   set y_high $ry
   set first 1
-  foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -flat] {
-    if {![dict exists $tile_output_set $start]} continue
-    lassign [[sta::sta_to_db_pin $start] getAvgXY] ok sx sy
-    if {!$ok} {
-      error "tile output [get_full_name $start] has no place"
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set sources {}
+  foreach start [get_fanin -to $inputs -flat] {
+    if {[dict exists $tile_output_set $start]} {
+      lassign [[sta::sta_to_db_pin $start] getAvgXY] ok sx sy
+      if {!$ok} {
+        error "tile output [get_full_name $start] has no place"
+      }
+      lappend sources $sx $sy
     }
+  }
+  if {[llength $sources] == 0} {
+    error "gate [get_full_name $cell] on a select is reached from no tile output"
+  }
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    set source_cell [get_cells -quiet -of_objects $start]
+    if {$source_cell eq "" || ![leaf $source_cell] || ![sequential $source_cell] || [get_property $source_cell ref_name] eq "nbe_tile"} continue
+    lappend sources {*}[location [sta::sta_to_db_inst $source_cell]]
+  }
+  foreach {sx sy} $sources {
     set box [list [expr {min($sx, $rx)}] [expr {max($sx, $rx)}] [expr {min($sy, $ry)}] [expr {max($sy, $ry)}]]
     if {$first} {
       lassign $box x_low x_high y_low y_high
@@ -181,9 +198,6 @@ dict for {cell spots} $targets {
       set y_low [expr {max($y_low, [lindex $box 2])}]
       set y_high [expr {min($y_high, [lindex $box 3])}]
     }
-  }
-  if {$first} {
-    error "gate [get_full_name $cell] on a select is reached from no tile output"
   }
   lassign [location $inst] gx gy
   set x [expr {round(min(max($gx, $x_low), $x_high))}]
