@@ -988,6 +988,66 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - n/a
      - n/a
      - worst setup at the 98 select registers +115.8 ps as placed, +56.4 ps after the move and repair (ideal clock, estimate)
+   * - array-route-14
+     - 8a96529
+     - top
+     - fourteenth pass: make array-final in the thirteenth pass's clone from the drain placement (array-drain-2 as array-drain-1), placement 05:18 (array-place-14, +26.6 ps ideal, 225,830 um2), scan 05:19, clock tree 05:27 (array-cts-31), global route 05:38 (array-groute-21, no overflow, 1,801,635 um, -67.4 ps SS estimate), detailed route to 06:28
+     - -95.6
+     - -6,842
+     - -46.3 at SS, -16.3 at FF
+     - 0
+     - 0
+     - 788,769 vias; 187 slew pins; by hand: drain_force[77] -26.2 ps through the select line's placement buffers
+   * - array-eco-14
+     - 8a96529
+     - top
+     - same run: ECO repair to 06:41, then the whole re-route
+     - -7.0 (estimate)
+     - -13.0 (estimate)
+     - +7.5 at SS, +5.0 at FF (estimate)
+     - n/a
+     - n/a
+     - worst: u_force_out/u_output_gate.icg_column_4_1/ENA from fo_ready (2 endpoints)
+   * - array-drain-3
+     - c8e8025
+     - top
+     - trial of the drain stage on the thirteenth pass's global placement, every buffer in the select registers' fan-in removed (3,413)
+     - +10.1 (ideal clock)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - the stall net rebuffered: its path into g_tile[10] became the worst; select registers +93.1 ps
+   * - array-drain-4
+     - f360db2
+     - top
+     - as array-drain-3, buffers removed only where every endpoint is a select register (3,375 removed, 38 kept), 583 moved-gate inputs joined ahead of their chains
+     - +28.8 (ideal clock)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - select registers +49.8 ps (ideal clock, estimate)
+   * - array-groute-22
+     - f360db2
+     - top
+     - array-drain-4's form in a clone of its own, from the thirteenth pass's global placement to global route: placement 07:15 (array-place-15, +26.6 ps ideal), clock tree 07:28 (array-cts-32, -66.9 ps, tns -1,066 ps), global route 07:50
+     - -58.5 (estimate)
+     - -1,230 (estimate)
+     - -7.5 at SS, -11.3 at FF (estimate)
+     - 0
+     - n/a
+     - 1,798,448 um; drain by hand on placement estimates +38.9 ps (array-groute-21: +33.9 ps), a select line out to a kept gate and back
+   * - array-drain-5
+     - b9e8da4
+     - top
+     - the drain stage with the select registers among each gate's sources, on the thirteenth pass's global placement: all 684 gates moved, 3,375 buffers removed, 38 kept, 586 inputs joined ahead of their chains; half-perimeter 246,127 um to 277,283 um
+     - +28.8 (ideal clock)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - select registers +115.8 ps as placed, +286.2 ps after the move and repair (ideal clock, estimate)
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -1017,4 +1077,6 @@ the clean-checkout run of 329566d: tile-eco-12, array-cts-29, array-groute-19,
 array-route-12, array-eco-12; thirteenth pass, the run of 0f955ee:
 tile-eco-13, array-place-13, array-scan-11, array-cts-30, array-groute-20,
 array-route-13, array-eco-13, array-trim-12, signoff_tile_13, array-touch-5,
-array-final-13, array-drain-1).
+array-final-13, array-drain-1; fourteenth pass: array-place-14,
+array-groute-21, array-route-14, array-eco-14, array-drain-3 to -5,
+array-place-15, array-cts-32, array-groute-22).

@@ -105,8 +105,19 @@ Open (each miss stands in `signoff/pending` with its figure):
   (`scripts/array_drain_place.tcl`, commit 37b060c) moves them into the box
   between each tile output and its register, and the touch-up now stops on
   routing markers (commit 8a96529). The fourteenth pass, a run of these
-  changes from the top's placement, is described in
-  `runs/array_back_end.rst`;
+  changes from the top's placement, was routed (array-route-14) and
+  repaired (array-eco-14, setup -7.0 ps at SS estimated) when the session
+  ended; its routed top showed the select lines from `u_ctrl` still laid
+  toward the gates' old places. The stage's present form (commit b9e8da4)
+  counts the select registers among each gate's sources and moves every
+  drain gate beside its register (worst setup at those registers +286.2 ps
+  on placement estimates with ideal clocks, against +115.8 ps as placed);
+  no run of that form has gone past its placement
+  (`runs/array_back_end.rst`, "Fourteenth pass");
+- the flow's repair before routing sees long spine paths about 60 ps
+  better than the routed wires do (the drain path of array-route-14 read
+  +33.9 ps on placement estimates after global route and -26.2 ps
+  routed), so every whole re-route loses what the repair before it won;
 - a whole `make signoff` takes more than a session on the machine of
   2026-12-24, where detailed routing takes about twice as long as on the
   machine of release 1.0 (tile 69 minutes, top about 50 and each of its two
