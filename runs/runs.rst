@@ -1008,6 +1008,16 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - n/a
      - n/a
      - worst: u_force_out/u_output_gate.icg_column_4_1/ENA from fo_ready (2 endpoints)
+   * - array-trim-13
+     - 8a96529
+     - top
+     - same run: ECO re-route to 07:48, flat timing, trim repair to 08:08; stopped at 08:13 in the trim's whole re-route to land the session
+     - +1.3 (estimate)
+     - 0 (estimate)
+     - +6.9 at SS, +5.0 at FF (estimate)
+     - n/a
+     - n/a
+     - re-routed top before the repair: setup -30.5 ps SS (tns -137.9), hold -12.3 ps SS; flat on array-eco-14: setup -31.3 ps at u_atom_store/load_word[106], broadcast -10.0 ps (tile 0), stall +19.6 ps, hold -12.3 ps, insertion 552.4 ps, skew 76.0 ps
    * - array-drain-3
      - c8e8025
      - top
@@ -1048,6 +1058,16 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - n/a
      - n/a
      - select registers +115.8 ps as placed, +286.2 ps after the move and repair (ideal clock, estimate)
+   * - array-groute-23
+     - b9e8da4
+     - top
+     - array-drain-5's form from placement to global route in the clone of array-groute-22: drain stage 07:55 (array-drain-6), placement 08:01 (array-place-16, +26.6 ps ideal), clock tree 08:10 (array-cts-33, -66.8 ps, tns -973 ps), global route 08:28
+     - -38.3 (estimate)
+     - -1,044 (estimate)
+     - -3.8 at SS, -11.8 at FF (estimate)
+     - 0
+     - n/a
+     - 1,822,190 um; worst the atom-load port's registers and u_param/u_nbfix.u_ram write data; no drain register listed
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -1078,5 +1098,6 @@ array-route-12, array-eco-12; thirteenth pass, the run of 0f955ee:
 tile-eco-13, array-place-13, array-scan-11, array-cts-30, array-groute-20,
 array-route-13, array-eco-13, array-trim-12, signoff_tile_13, array-touch-5,
 array-final-13, array-drain-1; fourteenth pass: array-place-14,
-array-groute-21, array-route-14, array-eco-14, array-drain-3 to -5,
-array-place-15, array-cts-32, array-groute-22).
+array-groute-21, array-route-14, array-eco-14, array-trim-13, array-drain-3 to -5,
+array-place-15, array-cts-32, array-groute-22, array-drain-6, array-place-16,
+array-cts-33, array-groute-23).

@@ -112,8 +112,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   counts the select registers among each gate's sources and moves every
   drain gate beside its register (worst setup at those registers +286.2 ps
   on placement estimates with ideal clocks, against +115.8 ps as placed);
-  no run of that form has gone past its placement
-  (`runs/array_back_end.rst`, "Fourteenth pass");
+  a run of that form reached global route with setup -38.3 ps at SS
+  estimated (array-groute-23, against -67.4 ps for the stage's first form),
+  and has not been routed (`runs/array_back_end.rst`, "Fourteenth pass");
 - the flow's repair before routing sees long spine paths about 60 ps
   better than the routed wires do (the drain path of array-route-14 read
   +33.9 ps on placement estimates after global route and -26.2 ps
