@@ -151,8 +151,8 @@ again. Its next state is the OR of these causes:
      - preload trigger, or any preload read, lookup or record load under way
      - R1, S5
    * - FIFO
-     - FIFO count at or above ``FIFO_THRESHOLD``, or above ``DRAIN_ROOM``
-       with this cause raised in the cycle before
+     - FIFO count above ``DRAIN_ROOM`` + 1, or above ``DRAIN_ROOM`` with
+       this cause raised in the cycle before
      - R2, R5
    * - hold
      - a swap tag will be in the tiles' last stage next cycle while the hold
@@ -259,7 +259,8 @@ Its read side and the output register never stall. It has two write ports:
 the tree's record, written only in cycles with the stall low, and behind it in
 the same cycle the drain register's record.
 
-The threshold follows the rule T ≤ depth − P − W·(1 + R). One record, the
+The count at which the FIFO cause must rise at the latest, the threshold,
+follows the rule T ≤ depth − P − W·(1 + R). One record, the
 drain register's, is past the last held register (P = 1). Two records can be
 written per cycle (W = 2). The compare feeds the stall register, so one
 register stands between the count and the held tree (R = 1). Hence
@@ -273,10 +274,13 @@ FIFO count after this cycle's writes is at most the drain room: ``DRAIN_ROOM``
 (6) with the stall low, and ``FIFO_THRESHOLD`` − 2 (9) with the stall high.
 The smaller room keeps reduced records within their latency; the larger one
 lets a preload stall finish the drain, and no reduced record in flight during
-a stall counts as unstalled. Once the count has reached the threshold, the
-FIFO cause holds the stall until the count is down to ``DRAIN_ROOM``. A stream
-that resumes then finds at most ``DRAIN_ROOM`` records ahead of it, as the
-latency derivation in "Pipeline" assumes. A pull of a tile whose ``sf_valid`` is low
+a stall counts as unstalled. The FIFO cause rises whenever the count is above
+``DRAIN_ROOM`` + 1 (7), whether ``fo_ready`` held records back or the stalled
+drain room let the count climb, and once raised it holds the stall until the
+count is down to ``DRAIN_ROOM``. It thus rises at 8, below ``FIFO_THRESHOLD``,
+the highest count at which the rule above lets it rise. A stream that resumes
+after a stall, or that runs on with the stall low, finds at most ``DRAIN_ROOM``
+records ahead of it, as the latency derivation in "Pipeline" assumes. A pull of a tile whose ``sf_valid`` is low
 writes nothing. The record index is a count of pulls since the run start,
 which gives g·``N_TILES`` + k for tile k of group g. Stationary records
 therefore leave group by group in increasing index (R2, S6).

@@ -136,10 +136,13 @@ module nbe_force_out
     end
   end
 
-  // Once raised, the FIFO cause holds until the count is down to the unstalled drain
-  // room, so that a dense stream behind the stall does not keep records queued ahead
-  // of every later reduced record.
-  assign fifo_full = (count >= COUNT_BITS'(FIFO_THRESHOLD)) | (fifo_hold & (count > COUNT_BITS'(DRAIN_ROOM)));
+  // The FIFO cause rises whenever the count is above the unstalled drain room plus one,
+  // whether fo_ready or the stalled drain room left it there, and once raised it holds
+  // until the count is down to the unstalled drain room, so that a dense stream never
+  // keeps more than DRAIN_ROOM records queued ahead of every later reduced record.
+  // The cause thus rises below FIFO_THRESHOLD, the highest count at which the FIFO's
+  // depth allows it to rise, so the FIFO never overflows.
+  assign fifo_full = (count > COUNT_BITS'(DRAIN_ROOM + 1)) | (fifo_hold & (count > COUNT_BITS'(DRAIN_ROOM)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
