@@ -153,9 +153,10 @@ Top runs
        stay low and no word may be accepted; the directed preload-edge run
        below; a run of ``fo_ready`` stretches of 10 to 100 cycles against ID
        bursts of 1 to 64 words; in all three no record lost or repeated;
-       then the latency after a FIFO stall (below)
+       then the latency after 19 pauses of ``fo_ready`` (below)
      - R1, R5, S5, latency limit
-     - pass, 6.9 s on the RTL of 0f955ee
+     - pass, 8.5 s on the RTL of 97ab25b; fails on the RTL before the
+       mend
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic, then ports held, run aborted,
        ``STATUS`` 2, ``RUN_COUNT`` unchanged, configuration readable and
@@ -194,8 +195,8 @@ Top runs
      - S2, interface "Registers" and "Access rules"
      - pass, 2.0 s
 
-The twelve top runs took 18.3 s together in ``signoff``'s bench check on the
-RTL of 0f955ee, and the three tile runs take 0.4 s. We also ran every run of both benches
+The twelve top runs took 21.2 s together in ``signoff``'s bench check on the
+RTL of 97ab25b, and the three tile runs take 0.4 s. We also ran every run of both benches
 from random initial values of every flop, memory and bench variable
 (Verilator ``--x-initial unique``, three seeds for the top, two for the
 tile), as the gate-level check will, and all passed.
@@ -394,8 +395,8 @@ Figures of the stall run
 
 The ``stalls`` run streams the workload case with a word offered in every
 cycle. ``fo_ready`` alternates between high stretches of 40 to 200 cycles and
-low bursts of 6 to 48 cycles, so that most bursts fill the FIFO to its
-threshold, at random times and far from the preloads as well. Every record is
+low bursts of 6 to 48 cycles, so that most bursts raise the FIFO stall, at
+random times and far from the preloads as well. Every record is
 checked against the unstalled ``workload`` run's expected records. The run
 does this for three seeds in turn (``+seed=1 +seeds=3`` gives seeds 1, 2 and
 3), because the bench already has the twelve runs that ``signoff`` allows.
@@ -446,40 +447,94 @@ backpressure run measures) give 480 of the window's stall cycles, so 468 to
 lengthened. ``signoff``'s bench check, whose build has no probe, printed the
 same window figures.
 
-Latency after a FIFO stall
+Latency after backpressure
 --------------------------
 
-The specification derives the worst unstalled latency as ``ARRAY_LATENCY``
-+ 1 + ``DRAIN_ROOM`` = 43 cycles (section "Pipeline"), because a stream that
-resumes after a FIFO stall finds at most ``DRAIN_ROOM`` records ahead of it.
-The backpressure run holds the design to that figure. The ``dense`` case sets
-``ATOM_COUNT`` to 48 and streams two groups of 400 atoms each, taken from the
-800 atoms loaded above the stationary ones. A word is offered in every
-cycle, and ``fo_ready`` is low for a set period after the 60th pair word is
-accepted, which fills the FIFO to its threshold. Records that met no stall
-are picked as in the workload run, and the run fails when one of them is
-presented more than 43 cycles after its word was accepted. Latency counts as
-in the workload run, where the bare pipeline gives 36 cycles.
+The specification derives the worst unstalled latency as ``ARRAY_LATENCY`` + 1
++ ``DRAIN_ROOM`` = 43 cycles (section "Pipeline"), because a record that meets
+no stall finds at most ``DRAIN_ROOM`` records ahead of it in the FIFO. The
+backpressure run holds the design to that figure after a pause of
+``fo_ready``. A word is offered in every cycle, and ``fo_ready`` is high apart
+from one pause in each run. Records that met no stall are picked as in the
+workload run, and a pause fails when one of them is presented more than 43
+cycles after its word was accepted. Latency counts as in the workload run,
+where the bare pipeline gives 36 cycles. Note that a record at 44 cycles is
+within the limit and still fails here.
+
+Both cases set ``ATOM_COUNT`` to 48 and stream atoms loaded above the
+stationary ones. ``dense`` has two groups of 400 pair words. ``dense_three``
+has three groups of 300, so that the third group streams after a preload stall
+in which the drain still has stationary records to move. We place the pauses
+as follows:
+
+- ``dense``, low for 12, 20, 40, 100 and 300 cycles after the 60th pair word
+  is accepted, long enough to fill the FIFO up to its stall;
+- ``dense``, low for 5 to 12 cycles after the 100th pair word, inside the
+  first group, so that the FIFO count ends near the level at which the stall
+  rises;
+- ``dense_three``, low for 12 cycles from 8 to 13 cycles after the second
+  group's last word is accepted, inside its preload stall.
+
+We ran ``signoff``'s bench check (``--only lock,bench``) on the RTL of 97ab25b
+and on the RTL before the mend, which is that of 0913697. Every record of all
+19 pauses matched in both. The table gives the records that met no stall and
+the largest latency among them:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``fo_ready`` low
-     - records that met no stall
-     - largest latency, RTL of 9ae057f
-     - largest latency, RTL of 0f955ee
-   * - 40 cycles
-     - 654 (9ae057f), 658 (0f955ee) of 800
-     - 44 cycles (fail)
+   * - pause
+     - met no stall, before the mend
+     - largest latency, before the mend
+     - met no stall, 97ab25b
+     - largest latency, 97ab25b
+   * - 12 to 300 cycles after the 60th word
+     - 658 of 800
      - 42 cycles
-   * - 12, 20, 100 and 300 cycles
-     - the same
-     - 44 cycles (fail)
+     - 661 of 800
+     - 42 cycles
+   * - 5, 6 and 7 cycles after the 100th word
+     - 705, 704, 703
+     - 42, 42, 43 cycles
+     - 705, 704, 661
+     - 42 cycles
+   * - 8 cycles after the 100th word
+     - 702
+     - 44 cycles, 295 records over 43 (fail)
+     - 661
+     - 42 cycles
+   * - 9 cycles after the 100th word
+     - 701
+     - 45 cycles, 294 records over 43 (fail)
+     - 661
+     - 42 cycles
+   * - 10 to 12 cycles after the 100th word
+     - 658
+     - 42 cycles
+     - 661
+     - 42 cycles
+   * - 8 to 13 cycles after the second group's last word (preload stall)
+     - 762 of 900
+     - 45 cycles, 246 records over 43 (fail)
+     - 761 to 765 of 900
      - 42 cycles
 
-On 9ae057f the stall ended with 10 records in the FIFO, and the dense stream
-kept them there, so 337 records accepted after ``fo_ready`` rose took more
-than 43 cycles.
+Before the mend the FIFO cause rose only at ``FIFO_THRESHOLD``. A pause of 8
+or 9 cycles inside a group, and every pause inside the preload stall, left
+fewer records than that in the FIFO, so no FIFO stall followed and
+``id_ready`` stayed high. The dense stream then kept those records ahead of
+every later reduced record of the group.
+
+Since 97ab25b the FIFO cause also rises above ``DRAIN_ROOM`` + 1
+(specification, "FIFO, threshold and drain"). From 7 cycles on, the pauses
+after the 100th word now raise the FIFO stall, which is why fewer records meet
+no stall. The check of 43 cycles failed on 8 of the 19 pauses before the mend,
+and these were the only failures of the bench there.
+
+The first kind of pause caught an earlier fault. On 9ae057f the stall ended
+with 10 records in the FIFO, and the dense stream kept them there, so 337
+records accepted after ``fo_ready`` rose took more than 43 cycles and the
+largest unstalled latency was 44 cycles.
 
 Resets that meet a run's end or a load
 --------------------------------------
@@ -520,20 +575,20 @@ streams ``count1000`` (83 group boundaries) and places one window of
 
 - at even boundaries the window opens 13 cycles before to 3 cycles after the
   group's last word is accepted, in steps of one cycle, and stays open 16
-  cycles, which fills the FIFO to its threshold of 11 from any steady level;
+  cycles, which raises the FIFO stall from any steady level;
 - at odd boundaries the window opens with the preload, while the drain fills
   the FIFO, and closes 5 cycles before to 11 cycles after the preload ends,
   again in steps of one cycle.
 
-At odd boundaries the preload's ``id_ready`` interval stays at 15 cycles
-while ``fo_ready`` returns early. As the window closes later it grows, mostly
-by one cycle per step (16 to 27 cycles), so the FIFO stall joins the preload
-at its last cycle. Two odd boundaries gave 7 and 37 cycles. At even
-boundaries the interval starts 5, 4, 3, 2 and 1 cycles after the last word as
-the FIFO stall reaches the preload's first cycle and the cycles before it. In
-all, 20 boundaries moved the start and 23 stretched the end. Every record
-matched. The run fails if no window moves a preload interval. We cannot show
-from the ports that a window hits the exact cycle of an edge. The one-cycle
+The figures here are from the RTL of 97ab25b. At odd boundaries the
+preload's ``id_ready`` interval stays at 15 cycles while ``fo_ready`` returns
+early. As the window closes later it grows, to 18 to 38 cycles, so the FIFO
+stall joins the preload at its last cycle. One odd boundary gave 7 cycles. At
+even boundaries the interval starts 5, 4, 3, 2 and 1 cycles after the last
+word as the FIFO stall reaches the preload's first cycle and the cycles before
+it. In all, 14 boundaries moved the start and 30 stretched the end (19 and 30
+on the RTL before the mend). Every record matched. The run fails if no window
+moves a preload interval. We cannot show from the ports that a window hits the exact cycle of an edge. The one-cycle
 steps across both edges are the argument.
 
 Mutants

@@ -408,21 +408,20 @@ def groups_case(n_tiles=nm.N_TILES):
     return Case("groups", system, atom_count, system.words(), stream_words(lists), lists)
 
 
-def dense(n_tiles=nm.N_TILES):
-    """Four groups' worth of atoms, of which two run, each streaming 400 of the atoms loaded above them."""
-    rng = random.Random(1013)
+def dense(name, groups, streamed, seed, n_tiles=nm.N_TILES):
+    """Four groups' worth of atoms, of which the first `groups` run, each streaming `streamed` of the atoms loaded above them."""
+    rng = random.Random(seed)
     atom_count = 4 * n_tiles
-    streamed = 400
-    system = solvent(rng, (4.4, 4.4, 4.4), 1.0, atom_count + 2 * streamed, methanols=12, ions=8)
-    later = list(range(atom_count, atom_count + 2 * streamed))
+    system = solvent(rng, (4.4, 4.4, 4.4), 1.0, atom_count + groups * streamed, methanols=12, ions=8)
+    later = list(range(atom_count, atom_count + groups * streamed))
     lists = []
-    for g in range(2):
+    for g in range(groups):
         members = range(g * n_tiles, g * n_tiles + n_tiles)
         distance = {j: min(system.distance2(i, j) for i in members) for j in later}
         chosen = sorted(later, key=lambda j: (distance[j], j))[:streamed]
         lists.append(sorted(chosen))
         later = [j for j in later if j not in chosen]
-    return Case("dense", system, atom_count, system.words(), stream_words(lists), lists)
+    return Case(name, system, atom_count, system.words(), stream_words(lists), lists)
 
 
 # EDGES
@@ -902,7 +901,8 @@ BUILDERS = {
     "boundaries": boundaries,
     "masks": masks,
     "groups": groups_case,
-    "dense": dense,
+    "dense": lambda: dense("dense", 2, 400, 1013),
+    "dense_three": lambda: dense("dense_three", 3, 300, 1014),
     "count1000": lambda: counted("count1000", 1000, 1008),
     "count1023": lambda: counted("count1023", 1023, 1009),
     "members": members_case,

@@ -193,6 +193,7 @@ module nbe_array_tb;
   int                 fo_window_next;
   int                 fo_window_end;
   int                 fo_pause_after;
+  int                 fo_pause_delay;
   int                 fo_pause_length;
   int                 fo_pause_start;
   int                 id_pause_at;
@@ -389,7 +390,7 @@ module nbe_array_tb;
         end
         pair_words = pair_words + 1;
         if (pair_words == fo_pause_after) begin
-          fo_pause_start = core_edges;
+          fo_pause_start = core_edges + fo_pause_delay;
         end
       end
       if (id_words[id_pointer][ID_EOG]) begin
@@ -961,10 +962,18 @@ module nbe_array_tb;
   // With id_valid held high, every stall shows as id_ready low within two cycles, so a record met no stall
   // when id_ready stayed high from its accept to two cycles after it was presented, all before the last word.
   // Such a record presented before the first stationary record had no record waiting ahead of it in the FIFO.
+  function automatic logic met_no_stall(input int record);
+    logic clean;
+    clean = pair_present_edge[record] + 2 < last_accept_edge;
+    for (int e = pair_accept_edge[record]; e <= pair_present_edge[record] + 2 && e < MAX_EDGES; e++) begin
+      clean = clean && id_ready_history[e];
+    end
+    return clean;
+  endfunction
+
   function automatic void unstalled_latency(output int chosen, output int largest, output int chosen_pipeline,
                                             output int largest_pipeline, output int largest_all);
-    int   latency;
-    logic clean;
+    int latency;
     chosen = 0;
     largest = 0;
     chosen_pipeline = 0;
@@ -975,11 +984,7 @@ module nbe_array_tb;
       if (latency > largest_all) begin
         largest_all = latency;
       end
-      clean = pair_present_edge[i] + 2 < last_accept_edge;
-      for (int e = pair_accept_edge[i]; e <= pair_present_edge[i] + 2 && e < MAX_EDGES; e++) begin
-        clean = clean && id_ready_history[e];
-      end
-      if (clean) begin
+      if (met_no_stall(i)) begin
         chosen = chosen + 1;
         if (latency > largest) begin
           largest = latency;
@@ -1105,6 +1110,7 @@ module nbe_array_tb;
   // First run: steady stream, measured preload gap, then fo_ready held low until id_ready stays low.
   // Second run (count1000): one fo_ready window per group boundary, swept across both preload edges.
   // Third run: long fo_ready stretches against ID bursts.
+  // Last runs (dense, dense_three): latency of the records that met no stall after fo_ready pauses.
   task automatic test_backpressure();
     int accepted;
     int ready_cycles;
@@ -1112,6 +1118,9 @@ module nbe_array_tb;
     int preload_start;
     int preload_length;
     int fifo_delay;
+    int largest;
+    int largest_sweep;
+    int group_end;
     set_up_case("workload");
 
     start_run(ID_STEADY, FO_ALWAYS);
@@ -1159,44 +1168,93 @@ module nbe_array_tb;
     run_case(ID_BURSTS, FO_STRETCHES);
     $display("RESULT stretches: fo_ready low in %0d cycles", fo_low_cycles);
 
+    // pauses that fill the FIFO
     set_up_case("dense");
-    latency_after_pause(40);
-    latency_after_pause(12);
-    latency_after_pause(20);
-    latency_after_pause(100);
-    latency_after_pause(300);
+    latency_after_pause("after the 60th pair word", 60, 0, 40, largest);
+    latency_after_pause("after the 60th pair word", 60, 0, 12, largest);
+    latency_after_pause("after the 60th pair word", 60, 0, 20, largest);
+    latency_after_pause("after the 60th pair word", 60, 0, 100, largest);
+    latency_after_pause("after the 60th pair word", 60, 0, 300, largest);
+
+    // short pauses inside a group
+    largest_sweep = 0;
+    for (int low_cycles = 5; low_cycles <= 12; low_cycles++) begin
+      latency_after_pause("after the 100th pair word", 100, 0, low_cycles, largest);
+      largest_sweep = largest > largest_sweep ? largest : largest_sweep;
+    end
+    $display("RESULT dense, fo_ready low 5 to 12 cycles after the 100th pair word: largest unstalled latency %0d cycles", largest_sweep);
+
+    // pauses inside a preload stall
+    set_up_case("dense_three");
+    group_end = group_pair_words(2);
+    largest_sweep = 0;
+    for (int delay = 8; delay <= 13; delay++) begin
+      latency_after_pause($sformatf("from %0d cycles after the second group's last word", delay), group_end, delay, 12, largest);
+      largest_sweep = largest > largest_sweep ? largest : largest_sweep;
+    end
+    $display("RESULT dense_three, fo_ready low 12 cycles from 8 to 13 cycles after the second group's last word: largest unstalled latency %0d cycles",
+             largest_sweep);
     fo_pause_after = -1;
+    fo_pause_delay = 0;
   endtask
 
-  // A word in every cycle and fo_ready low for a while after the 60th pair word, so that the FIFO reaches its
-  // threshold. Once the stall has ended, no more than DRAIN_ROOM records may wait ahead of the dense stream,
-  // so the bound is the derived latency, one below the limit.
-  task automatic latency_after_pause(input int low_cycles);
-    int chosen;
-    int largest;
-    int chosen_pipeline;
-    int largest_pipeline;
-    int largest_all;
-    int late;
-    fo_pause_after = 60;
+  // A word in every cycle, and fo_ready low for low_cycles from delay cycles after the given pair word is accepted.
+  // A pause of a few cycles, or one inside a preload stall, can leave the FIFO above DRAIN_ROOM and below its
+  // threshold, and a long one fills it. Either way no more than DRAIN_ROOM records may wait ahead of the dense
+  // stream once fo_ready is high again, so every record that met no stall is held to the derived latency.
+  task automatic latency_after_pause(input string trigger, input int pair_word, input int delay, input int low_cycles,
+                                     output int largest);
+    string pause;
+    int    chosen;
+    int    chosen_pipeline;
+    int    largest_pipeline;
+    int    largest_all;
+    int    over;
+    int    late;
+    fo_pause_after = pair_word;
+    fo_pause_delay = delay;
     fo_pause_length = low_cycles;
     run_case(ID_STEADY, FO_PAUSE);
+    pause = $sformatf("%s, fo_ready low %0d cycles %s", case_name, low_cycles, trigger);
     unstalled_latency(chosen, largest, chosen_pipeline, largest_pipeline, largest_all);
+    over = 0;
     late = 0;
     for (int i = 0; i < pair_words && i < MAX_REDUCED; i++) begin
-      if (pair_present_edge[i] - pair_accept_edge[i] > LATENCY_DERIVED && pair_accept_edge[i] > fo_pause_start + low_cycles) begin
-        late = late + 1;
+      if (pair_present_edge[i] - pair_accept_edge[i] > LATENCY_DERIVED) begin
+        if (met_no_stall(i)) begin
+          over = over + 1;
+        end
+        if (pair_accept_edge[i] > fo_pause_start + low_cycles) begin
+          late = late + 1;
+        end
       end
     end
-    $display("RESULT fo_ready low %0d cycles after the 60th pair word: %0d of %0d records met no stall, largest %0d cycles, %0d records over %0d cycles accepted after fo_ready rose",
-             low_cycles, chosen, pair_words, largest, late, LATENCY_DERIVED);
+    $display("RESULT %s: %0d of %0d records met no stall, largest %0d cycles, %0d of them over %0d; %0d records over %0d accepted after fo_ready rose",
+             pause, chosen, pair_words, largest, over, LATENCY_DERIVED, late, LATENCY_DERIVED);
     if (chosen == 0) begin
-      fail_result($sformatf("fo_ready low %0d cycles: no record met no stall, latency not measured", low_cycles));
+      fail_result($sformatf("%s: no record met no stall, latency not measured", pause));
     end else if (largest > LATENCY_DERIVED) begin
-      fail_result($sformatf("fo_ready low %0d cycles: unstalled latency %0d cycles after the FIFO stall exceeds the derived %0d (limit %0d)", low_cycles,
+      fail_result($sformatf("%s: %0d records that met no stall took up to %0d cycles, over the derived %0d (limit %0d)", pause, over,
                             largest, LATENCY_DERIVED, LATENCY_LIMIT));
     end
   endtask
+
+  // Pair words in the first groups of the case, so that a pause can follow a group's last word.
+  function automatic int group_pair_words(input int groups);
+    int pairs;
+    int ends;
+    pairs = 0;
+    ends = 0;
+    for (int i = 0; i < id_count && ends < groups; i++) begin
+      if (!id_words[i][ID_EMPTY]) begin
+        pairs = pairs + 1;
+      end
+      if (id_words[i][ID_EOG]) begin
+        ends = ends + 1;
+      end
+    end
+    return pairs;
+  endfunction
 
   // id_ready high for the last 30 cycles and at least 30 words before the group's last word.
   function automatic logic steady_point();
@@ -2302,6 +2360,7 @@ module nbe_array_tb;
     last_record_fo_low = 0;
     fo_window_count = 0;
     fo_pause_after = -1;
+    fo_pause_delay = 0;
     fo_pause_length = 0;
     ld_enable = 1'b0;
     ld_count = 0;
