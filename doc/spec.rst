@@ -112,6 +112,15 @@ Changes after the freeze:
   latches on ``cfg_clk`` (the reset crossing check). The bench, the
   four-state reset check and the reset crossing check pass on the changed
   RTL.
+- the FIFO cause of the stall also rises whenever the FIFO count is above
+  ``DRAIN_ROOM`` + 1 (commit 97ab25b). Reason: directed tests at the top's
+  ports showed that a pause of ``fo_ready`` for 8 or 9 cycles inside a
+  group, or one inside a preload stall, left the count between
+  ``DRAIN_ROOM`` + 2 and ``FIFO_THRESHOLD`` − 1 without raising the stall,
+  and a dense stream then kept those records ahead of every later reduced
+  record, which reached 45 cycles in the bench's count. The lock, design,
+  bench (its backpressure run now with those pauses, latency 42 cycles),
+  coverage and mutant checks pass on the changed RTL (run design-14).
 
 The die that the frozen RTL gives was first 694.656 x 457.056 um
 (317,497 um\ :sup:`2`, 1.52:1): two banks of six tiles of 103.68 x 164.16 um

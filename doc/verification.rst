@@ -615,7 +615,9 @@ control's start condition. With the mutant the core takes the aborted run
 again at the edge after a single-edge reset with ``test_mode`` high. The
 single-edge pulses of the core reset run catch it on ``id_ready`` (section
 "Short reset pulses"). The mutant check of CI on a fresh clone of 16a0121,
-with those pulses, passes and leaves only the two survivors below.
+with those pulses, passes and leaves only the two survivors below. So does
+the top's mutant check on the RTL of 5ed5e0b, with the FIFO cause's mend and
+the bench's new pauses (run design-14, 12.9 minutes).
 
 Each survivor of the previous runs got a better test, or an argument that no
 input in functional use shows it. We first built the benches with each

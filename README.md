@@ -19,18 +19,20 @@ Flat timing missed setup over the whole design by 5.9 ps at SS on an
 atom-load port path, so `make signoff` exited with status 2. The design has
 **not been signed off** as a whole since.
 
-Since release 1.0 the top's RTL has four mends, made as one change (commit
-0f955ee, specification "RTL freeze"): the FIFO cause of the stall holds until
-the FIFO is down to the drain room, a run that ended just before a core
-reset still counts, a load word taken at a reset's first edge is written,
-and the registers on `cfg_clk` see the core reset through two flops on
-`clk` held until a `cfg_clk` edge has seen them. The tile is unchanged. The
-top of this RTL has been laid out to a final database once (thirteenth
-pass, array-final-13, `runs/array_back_end.rst`), which misses setup on the
-stationary drain and carries routing markers, and it has not been signed
-off (see "Status"). The top's layout figures below are therefore release
-1.0's, of the RTL before the mends; the bench, tile and floorplan rows name
-the runs of the current RTL that made them.
+Since release 1.0 the top's RTL has five mends (specification, "RTL
+freeze"). Four were made as one change (commit 0f955ee): the FIFO cause of
+the stall holds until the FIFO is down to the drain room, a run that ended
+just before a core reset still counts, a load word taken at a reset's first
+edge is written, and the registers on `cfg_clk` see the core reset through
+two flops on `clk` held until a `cfg_clk` edge has seen them. The fifth
+(commit 97ab25b) raises the FIFO cause whenever the FIFO holds more than
+the drain room plus one record, so that a short `fo_ready` pause can no
+longer leave records queued ahead of a dense stream. The tile is unchanged.
+The top of the current RTL is being laid out in the fifteenth pass
+(`runs/array_back_end.rst`) and has not been signed off (see "Status"). The
+top's layout figures below are therefore release 1.0's, of the RTL before
+the mends; the bench, tile and floorplan rows name the runs of the current
+RTL that made them.
 
 ## Targets and results
 
@@ -38,8 +40,8 @@ the runs of the current RTL that made them.
 |---|---|---|---|
 | clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-13, signoff_tile_12 (same figures in tile-eco-9, signoff_tile_8) |
 | clock, top | as above | setup +6.5 ps at SS, hold +5.0 ps at FF, routed and extracted by `signoff` | array-final-10, signoff_array_10 |
-| throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload on the RTL of 7e2a078 (design-13) |
-| latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline); 42 after a FIFO stall, against the derived 43 | bench workload and backpressure on the RTL of 7e2a078 (design-13) |
+| throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload on the RTL of 5ed5e0b (design-14) |
+| latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline); 42 after each of 19 `fo_ready` pauses, against the derived 43 | bench workload and backpressure on the RTL of 5ed5e0b (design-14) |
 | tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile layout check on tile-eco-9 |
 | tile skew | 60 ps budget of the 100 ps | 59.3 ps at SS, 35.5 ps at FF | tile layout check on tile-eco-9 |
 | insertion delay to any tile flop | at most 595 ps | 569.9 ps at SS, 386.7 ps at FF, flat | flat timing on array-final-10 |
@@ -68,12 +70,11 @@ Closed:
   (`doc/verification.rst`), integration notes (`doc/integration.rst`) and
   release notes (`doc/release.rst`);
 - the bit-exact model and its tests; full RTL at full size, frozen at
-  31d1900 with five changes since, each with its reason (specification,
-  "RTL freeze"); on the RTL of 7e2a078 `signoff`'s lock, design, bench,
-  coverage and mutant checks pass for the top (run design-13), and the
-  bench has since gained the test that catches that check's one new
-  survivor (commit 4d797c4), and the mutant check of CI on 16a0121 leaves
-  only the two survivors the test plan argues ("Mutants");
+  31d1900 with six changes since, each with its reason (specification,
+  "RTL freeze"); on the RTL of 5ed5e0b `signoff`'s lock, design, bench,
+  coverage and mutant checks pass for the top (run design-14), and the
+  mutant check leaves only the two survivors the test plan argues
+  ("Mutants");
 - the tile, signed off again in the thirteenth pass (signoff_tile_12 and,
   on c565081, signoff_tile_13: SIGNOFF PASS, same figures as release 1.0);
 - the hand-off views of both levels (`make views`) and their read-back, as
