@@ -47,6 +47,8 @@ report_corners "constraints read again"
 
 # HOLD BUFFERS ON SETUP MISSES
 # Hold buffers were put in at the clock tree stage against placement estimates of the clock, which had the west line and the configuration clock late. Routed and extracted, some of them stand on paths that now miss setup: nine on each of the atom-load inputs that missed by up to 128.9 ps at SS (run signoff_array_5). Those on paths that miss setup are taken out (array_eco_common.tcl), and the hold repair below puts back what the extracted clock needs.
+remove_surplus_hold_buffers 50 20
+report_corners "after surplus hold buffers out"
 remove_setup_hold_buffers
 report_corners "after hold buffers out"
 

@@ -155,6 +155,79 @@ proc remove_setup_hold_buffers {} {
   }
 }
 
+# SURPLUS HOLD BUFFERS
+# The clock tree stage puts in hold buffers against placement estimates of the clock, and the global route stage's balance
+# moves the lines after that, so many chains keep more delay than hold needs. At the fifteenth pass's global route the
+# atom-load bits that missed setup by up to 71.7 ps each had nine hold buffers and 65 to 89 ps of hold slack, and on the
+# fourteenth pass's re-routed top load_word[106] missed setup by 30.4 ps behind ten of them with 75.9 ps of hold at FF (sta
+# sessions on array-groute-24 and array-eco-14). On every path within setup_window of a setup miss, the hold buffers that
+# serve that path alone are taken out one by one while its endpoint keeps hold_margin at each corner. A buffer costs its
+# endpoint the arrival from the driver ahead of it to its own output on the endpoint's worst hold path, which also counts
+# the wire into it.
+proc surplus_hold_buffers {setup_window hold_margin} {
+  set chains [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_window] {
+    set buffers {}
+    foreach point [get_property $path points] {
+      if {[regexp {^((.*/)?hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst]} {
+        lappend buffers $inst
+      }
+    }
+    if {[llength $buffers] > 0} {
+      dict set chains [get_full_name [get_property $path endpoint]] $buffers
+    }
+  }
+  set uses [dict create]
+  dict for {endpoint buffers} $chains {
+    foreach inst $buffers {
+      dict incr uses $inst
+    }
+  }
+
+  set surplus {}
+  set gain 0.0
+  dict for {endpoint buffers} $chains {
+    set budget [dict create]
+    set cost [dict create]
+    foreach corner {slow fast} {
+      set hold_path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -scenes $corner -group_path_count 1] 0]
+      if {$hold_path eq ""} {
+        error "surplus hold buffers: no hold path to $endpoint at the $corner corner"
+      }
+      dict set budget $corner [expr {[get_property $hold_path slack] - $hold_margin}]
+      set points [get_property $hold_path points]
+      for {set index 0} {$index < [llength $points]} {incr index} {
+        set point [lindex $points $index]
+        if {[regexp {^((.*/)?hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst]} {
+          set ahead [lindex $points [expr {max(0, $index - 2)}]]
+          dict set cost $corner $inst [expr {[get_property $point arrival] - [get_property $ahead arrival]}]
+        }
+      }
+    }
+    foreach inst $buffers {
+      if {[dict get $uses $inst] != 1 || ![dict exists $cost slow $inst] || ![dict exists $cost fast $inst]} continue
+      if {[llength [get_pins -of_objects [get_nets -of_objects [get_pins $inst/Y]] -filter "direction == input"]] != 1} continue
+      if {[dict get $cost slow $inst] <= [dict get $budget slow] && [dict get $cost fast $inst] <= [dict get $budget fast]} {
+        foreach corner {slow fast} {
+          dict set budget $corner [expr {[dict get $budget $corner] - [dict get $cost $corner $inst]}]
+        }
+        set gain [expr {$gain + [dict get $cost slow $inst]}]
+        lappend surplus $inst
+      }
+    }
+  }
+  puts [format "surplus hold buffers: %d on %d paths within %.0f ps of a setup miss, %.1f ps of slow hold delay in all" \
+    [llength $surplus] [dict size $chains] $setup_window $gain]
+  return $surplus
+}
+
+proc remove_surplus_hold_buffers {setup_window hold_margin} {
+  set surplus [surplus_hold_buffers $setup_window $hold_margin]
+  if {[llength $surplus] > 0} {
+    remove_buffers {*}$surplus
+  }
+}
+
 # PROCEDURES OF THE REPAIR ROUNDS
 # Each cell's master and place, to tell later which cells a round added, resized or moved.
 proc placement_snapshot {} {

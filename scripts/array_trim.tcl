@@ -107,6 +107,8 @@ constrain
 report_corners "estimates under the extraction"
 
 # HOLD BUFFERS ON SETUP MISSES, as in the ECO stage. On array-final-7 the stall missed setup into g_tile[0] by 10.9 ps (top) and 23.7 ps (flat timing) through three hold buffers ahead of its first branch (u_ctrl/hold91203, hold91204, hold91219, 93 ps at SS), which only u_ctrl's mirror registers need: clocked 128 ps after the stall register at FF, they kept 16.5 ps of hold, while every tile had 118 ps or more (flat timing at FF).
+remove_surplus_hold_buffers 50 20
+report_corners "after surplus hold buffers out"
 remove_setup_hold_buffers
 report_corners "after hold buffers out"
 
