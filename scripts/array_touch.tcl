@@ -36,24 +36,34 @@ puts [format "routed: %d pins over %.0f ps, 90%% of the limit, noted with their 
 
 set before [placement_snapshot]
 
-# Hold buffers on setup misses, as in the ECO stages. The pins on either side of each are noted first: once a buffer is gone, the net that joins them keeps a wire that does not reach them all, and loses it below.
-set hold_buffers [setup_hold_buffers]
-set joined_pins {}
-foreach name $hold_buffers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "touch-up: hold buffer $name is not in the database"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        lappend joined_pins [list [[$other getInst] getName] [[$other getMTerm] getName]]
+# Surplus hold buffers and then hold buffers on setup misses, as in the ECO stages. The pins on either side of each are noted first: once a buffer is gone, the net that joins them keeps a wire that does not reach them all, and loses it below.
+proc neighbour_pins {names} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "touch-up: hold buffer $name is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend pins [list [[$other getInst] getName] [[$other getMTerm] getName]]
+        }
       }
     }
   }
+  return $pins
 }
+set surplus [surplus_hold_buffers 30 10]
+set joined_pins [neighbour_pins $surplus]
+if {[llength $surplus] > 0} {
+  remove_buffers {*}$surplus
+}
+set hold_buffers [setup_hold_buffers]
+lappend joined_pins {*}[neighbour_pins $hold_buffers]
 puts "hold buffers on paths that miss setup: [llength $hold_buffers]"
 if {[llength $hold_buffers] > 0} {
   remove_buffers {*}$hold_buffers
@@ -169,7 +179,7 @@ foreach inst $padded {
 }
 
 set changed {}
-set removed_cells [llength $hold_buffers]
+set removed_cells [expr {[llength $surplus] + [llength $hold_buffers]}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   lassign [list [[$inst getMaster] getName] {*}[$inst getLocation]] master x y
