@@ -184,14 +184,18 @@ build/nbe_array/10_trim.odb: build/nbe_array/10_trim_repair.odb $(call stamped,s
 	$(call stage,nbe_array,$<,array_eco_route,OUTPUT=$@ KEEP_CLOCK_WIRES=1 ROUTE_THREADS=$(ROUTE_CORES))
 
 # TOUCH-UP
-# The trimmed top is extracted, and its last misses are mended on the routed database (array_touch.tcl): only the nets of the
-# cells that it adds, moves or resizes are routed again.
+# The ECO stage's re-routed top is extracted, and its last misses are mended on the routed database (array_touch.tcl): only the
+# nets of the cells that it adds, moves or resizes are routed again. The trim and its whole re-route are left out by default:
+# on the thirteenth pass the trim's repair estimated setup +16.0 ps and its re-routed top read -55.0 ps (array-trim-12), while
+# the touch-up on that top estimated +5.1 ps with 54 cells changed, and the trim's two sessions take about 85 minutes.
+# ARRAY_TOUCH_SOURCE=10_trim touches up the trimmed top instead.
+ARRAY_TOUCH_SOURCE ?= 10_eco
 build/nbe_array/10_trim.spef: build/nbe_array/10_trim.odb $(call stamped,scripts/extract.tcl)
 	LEVEL=nbe_array BUILD_DIR=build/nbe_array INPUT=$< OUTPUT=$@ SDC=constraints/nbe_array.func.sdc DONT_USE="$(DONT_USE)" \
 	  $(OPENROAD) scripts/extract.tcl > build/nbe_array/logs/10_trim_extract.log 2>&1 || (tail -20 build/nbe_array/logs/10_trim_extract.log; false)
 
-build/nbe_array/10_touch.odb: build/nbe_array/10_trim.odb build/nbe_array/10_trim.spef $(call stamped,scripts/array_touch.tcl scripts/array_eco_common.tcl scripts/array_clock.tcl flow/nbe_array/constraints.tcl)
-	$(call stage,nbe_array,$<,array_touch,CORNERS="slow fast" SPEF=build/nbe_array/10_trim.spef ROUTE_THREADS=$(ROUTE_CORES))
+build/nbe_array/10_touch.odb: build/nbe_array/$(ARRAY_TOUCH_SOURCE).odb build/nbe_array/$(ARRAY_TOUCH_SOURCE).spef $(call stamped,scripts/array_touch.tcl scripts/array_eco_common.tcl scripts/array_clock.tcl flow/nbe_array/constraints.tcl)
+	$(call stage,nbe_array,$<,array_touch,CORNERS="slow fast" SPEF=build/nbe_array/$(ARRAY_TOUCH_SOURCE).spef ROUTE_THREADS=$(ROUTE_CORES))
 
 # The final stage reads the touched-up top; ARRAY_FINAL_SOURCE=10_trim takes the trimmed top as it stands, ARRAY_FINAL_SOURCE=10_eco the ECO's
 # re-routed database (array-eco-2 was the first ECO run through to a final stage), and ARRAY_FINAL_SOURCE=10_route the routed top without repair.

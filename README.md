@@ -168,8 +168,9 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and `tclsh`.
     make array       # top through the drain placement and detailed placement, with its picture
     make tile-final  # tile to GDS and views (with the ECO stage)
     make array-eco   # the top's ECO stage: repair on extracted parasitics, full re-route
-    make array-trim  # trim of the re-routed top: tile taps by flat timing, repair, full re-route
-    make array-touch # touch-up of the routed trim: last repairs, changed nets routed again
+    make array-touch # touch-up of the ECO stage's re-routed top: last repairs, changed nets routed again
+    make array-trim  # trim of the re-routed top (tile taps by flat timing, repair, full re-route),
+                     # left out of the flow unless ARRAY_TOUCH_SOURCE=10_trim
     make array-final # top to GDS (from the touch-up's database)
     make own-checks  # every own check and its bad-input case
     make array-floorplan-check   # the placed top against the floorplan targets
