@@ -1068,6 +1068,36 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - n/a
      - 1,822,190 um; worst the atom-load port's registers and u_param/u_nbfix.u_ram write data; no drain register listed
+   * - array-groute-24
+     - 97ab25b
+     - top
+     - fifteenth pass: make signoff in a fresh clone from the top's synthesis (09:39), drain stage 09:51 (array-drain-7, 684 gates moved, 3,510 buffers removed), placement 09:57 (array-place-17, +21.2 ps ideal, 225,915 um2), scan 09:58 (array-scan-13), clock tree 10:11 (array-cts-34, -46.1 ps, tns -815 ps, 6,873 hold buffers), global route 10:25
+     - -73.2 (estimate)
+     - -3,617 (estimate)
+     - -9.2 at SS, -9.2 at FF (estimate)
+     - 0
+     - n/a
+     - 1,820,751 um, 227,684 um2, 70%; -57.6 ps before its balance; worst the atom-load port's registers, each behind nine hold buffers with 65 to 89 ps of hold slack
+   * - signoff_tile_14
+     - 97ab25b
+     - tile
+     - same run: make signoff's signoff-tile beside the top's early stages; SIGNOFF PASS, 27 checks
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - figures as signoff_tile_13
+   * - array-route-15
+     - 97ab25b
+     - top
+     - same run: detailed route 10:32 to 11:54 (30 iterations, the last 20 on 67 to 2 markers)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 764,973 vias, 1,702,010 um
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -1100,4 +1130,6 @@ array-route-13, array-eco-13, array-trim-12, signoff_tile_13, array-touch-5,
 array-final-13, array-drain-1; fourteenth pass: array-place-14,
 array-groute-21, array-route-14, array-eco-14, array-trim-13, array-drain-3 to -5,
 array-place-15, array-cts-32, array-groute-22, array-drain-6, array-place-16,
-array-cts-33, array-groute-23).
+array-cts-33, array-groute-23; fifteenth pass: array-drain-7, array-place-17,
+array-scan-13, array-cts-34, array-groute-24, signoff_tile_14,
+array-route-15).
