@@ -72,6 +72,69 @@ report_corners "after hold buffers out"
 
 start_incremental_route
 
+# CLOCK GATES BEHIND PORTS
+# A clock gate stands at the top of its branch, about 260 ps ahead of the registers that it gates, so an enable that comes
+# from a port has that much less time than the registers behind it. On array-eco-repair-15 the output register's two gates,
+# enabled from fo_ready, missed setup by 10.7 ps and the resizer could not mend them (RSZ-0062); their branches reach their
+# registers through chains of seven delay buffers below the gate's first buffer. Such a gate gets delay buffers ahead of its
+# clock pin, and as many are taken off the head of every chain below it, so that its registers keep their clock arrival.
+proc shift_gate_delay {gate count name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  set first_loads [input_loads [[$inst findITerm GCLK] getNet]]
+  if {[llength $first_loads] != 1} {
+    return {}
+  }
+  set first [[lindex $first_loads 0] getInst]
+  set branch [[$first findITerm Y] getNet]
+  set heads [lmap iterm [input_loads $branch] {$iterm getInst}]
+  foreach head $heads {
+    set buffer $head
+    for {set index 0} {$index <= $count} {incr index} {
+      set loads [input_loads [[$buffer findITerm Y] getNet]]
+      if {![regexp {_delay_[a-z]*\d+_\d+$} [$buffer getName]] || [llength $loads] != 1} {
+        return {}
+      }
+      set buffer [[lindex $loads 0] getInst]
+    }
+  }
+  foreach head $heads {
+    for {set index 0} {$index < $count} {incr index} {
+      set output [[$head findITerm Y] getNet]
+      set next [lindex [input_loads $output] 0]
+      [$head findITerm A] disconnect
+      [$head findITerm Y] disconnect
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output
+      $next connect $branch
+      set head [$next getInst]
+    }
+  }
+  delay_pin [$inst findITerm CLK] $count $name
+  return [list [$first getName] Y]
+}
+
+set shifted 0
+set gate_misses {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] eq "ENA" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend gate_misses [get_full_name [get_cells -of_objects $pin]] [get_property $path slack]
+  }
+}
+foreach {gate slack} $gate_misses {
+  set count [expr {int(ceil((10.0 - $slack) / 15.0))}]
+  set pin [shift_gate_delay $gate $count gate_shift_$shifted]
+  if {$pin eq ""} {
+    puts [format "clock gate %s: setup %.1f ps, its branch has no delay chains to take %d buffers from; left" $gate $slack $count]
+    continue
+  }
+  lappend joined_pins $pin
+  incr shifted
+  puts [format "clock gate %s: setup %.1f ps, %d delay buffers moved from below the gate to ahead of its clock pin" $gate $slack $count]
+}
+report_corners "after clock gates shifted"
+
 # Margins are small here, since only the changed nets are routed again: 10% on slew, 5 ps on setup and on hold.
 repair_slew_setup $slew_misses 10 5
 
