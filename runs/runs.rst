@@ -1098,6 +1098,16 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0
      - 764,973 vias, 1,702,010 um
+   * - array-eco-15
+     - b1958f4
+     - top
+     - same run, make started again on the routed database at 11:54: ECO repair with the surplus hold-buffer step to 12:07, then the whole re-route
+     - -10.7 (estimate)
+     - -18.9 (estimate)
+     - +8.2 at SS, +5.0 at FF (estimate)
+     - n/a
+     - n/a
+     - routed top before it: setup -92.3 ps SS, hold -40.7 ps SS, -28.6 ps FF, 150 slew pins; 543 surplus hold buffers out (tns -1,868 to -177 ps); left: the output register's two clock gates from fo_ready
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -1132,4 +1142,4 @@ array-groute-21, array-route-14, array-eco-14, array-trim-13, array-drain-3 to -
 array-place-15, array-cts-32, array-groute-22, array-drain-6, array-place-16,
 array-cts-33, array-groute-23; fifteenth pass: array-drain-7, array-place-17,
 array-scan-13, array-cts-34, array-groute-24, signoff_tile_14,
-array-route-15).
+array-route-15, array-eco-15).
