@@ -117,9 +117,13 @@ proc shift_gate_delay {gate count name} {
 set shifted 0
 set gate_misses {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin lib_pin_name] eq "ENA" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend gate_misses [get_full_name [get_cells -of_objects $pin]] [get_property $path slack]
+  if {![regexp {^(.+)/ENA$} [get_full_name [get_property $path endpoint]] -> gate]} continue
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $gate]]
+  }
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_misses [$inst getName] [get_property $path slack]
   }
 }
 foreach {gate slack} $gate_misses {
