@@ -288,41 +288,6 @@ puts "touch-up: $locked cells kept in place, $removed_cells removed, [llength $c
 report_corners "before routing"
 global_route -end_incremental -congestion_report_file $reports/10_touch_congestion.rpt
 
-set_thread_count $::env(ROUTE_THREADS)
-# The detailed router can stop with DRT-1231 on a pin of a cell that did not change, once a new neighbour stands beside it (the seventh pass's trim, on u_bcast/g_column[1].launch_data[48]/SI, ten minutes in). The nets of that cell then lose their wire as well, are routed globally again, and the detailed route starts again, up to four times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/10_touch_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "touch-up detailed route, attempt $attempt: $message"
-  }
-  # The database keeps the escapes of bus brackets in its names, as the router prints them.
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "touch-up detailed route: DRT-1231 names $pin, whose cell $inst_name is not in the database"
-  }
-  global_route -start_incremental
-  set cleared 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "touch-up detailed route, attempt $attempt: DRT-1231 at $pin; $cleared nets of $inst_name routed again"
-  global_route -end_incremental
-}
-require_no_markers touch-up $reports/10_touch_drc.rpt
-check_antennas
-if {![design_is_routed]} {
-  error "the array has unrouted nets after the touch-up"
-}
-
-write_db $build/10_touch.odb
+# The detailed route runs in sessions of its own (array_touch_route.tcl). On the thirteenth pass its retry after DRT-1231 in
+# this session routed far more than the nets it cleared, and the same retry on the fifteenth pass began as a whole re-route.
+write_db $build/10_touch_unrouted.odb
