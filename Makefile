@@ -194,19 +194,19 @@ build/nbe_array/10_trim.spef: build/nbe_array/10_trim.odb $(call stamped,scripts
 	LEVEL=nbe_array BUILD_DIR=build/nbe_array INPUT=$< OUTPUT=$@ SDC=constraints/nbe_array.func.sdc DONT_USE="$(DONT_USE)" \
 	  $(OPENROAD) scripts/extract.tcl > build/nbe_array/logs/10_trim_extract.log 2>&1 || (tail -20 build/nbe_array/logs/10_trim_extract.log; false)
 
-# The repair writes its database unrouted (10_touch_unrouted.odb), and the detailed route runs in sessions of its own: an
-# attempt that stops on DRT-1231 clears that cell's nets, writes the database for the next attempt and exits with status 3.
+# The repair writes its database unrouted (10_touch_unrouted.odb), and the detailed route runs in sessions of its own, each
+# from that database: an attempt that stops on DRT-1231 adds the cell that it names to 10_touch_cleared.txt and exits with
+# status 3, and the next attempt clears the nets of every listed cell before it routes.
 build/nbe_array/10_touch.odb: build/nbe_array/$(ARRAY_TOUCH_SOURCE).odb build/nbe_array/$(ARRAY_TOUCH_SOURCE).spef $(call stamped,scripts/array_touch.tcl scripts/array_touch_route.tcl scripts/array_eco_common.tcl scripts/array_clock.tcl flow/nbe_array/constraints.tcl)
 	$(call stage,nbe_array,$<,array_touch,CORNERS="slow fast" SPEF=build/nbe_array/$(ARRAY_TOUCH_SOURCE).spef)
-	input=build/nbe_array/10_touch_unrouted.odb; \
+	rm -f build/nbe_array/10_touch_cleared.txt; \
 	for attempt in 1 2 3 4 5; do \
 	  status=0; \
-	  ROUTE_THREADS=$(ROUTE_CORES) RETRY=build/nbe_array/10_touch_retry_$$attempt.odb LEVEL=nbe_array BUILD_DIR=build/nbe_array INPUT=$$input \
-	    SDC=constraints/nbe_array.func.sdc DONT_USE="$(DONT_USE)" $(OPENROAD) scripts/array_touch_route.tcl \
-	    > build/nbe_array/logs/10_touch_route_$$attempt.log 2>&1 || status=$$?; \
+	  ROUTE_THREADS=$(ROUTE_CORES) CLEARED=build/nbe_array/10_touch_cleared.txt LEVEL=nbe_array BUILD_DIR=build/nbe_array \
+	    INPUT=build/nbe_array/10_touch_unrouted.odb SDC=constraints/nbe_array.func.sdc DONT_USE="$(DONT_USE)" \
+	    $(OPENROAD) scripts/array_touch_route.tcl > build/nbe_array/logs/10_touch_route_$$attempt.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  if [ $$status -ne 3 ]; then tail -20 build/nbe_array/logs/10_touch_route_$$attempt.log; exit 1; fi; \
-	  input=build/nbe_array/10_touch_retry_$$attempt.odb; \
 	done; \
 	echo "touch-up: five detailed route attempts stopped on DRT-1231"; exit 1
 
