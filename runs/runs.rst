@@ -1108,6 +1108,46 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - n/a
      - n/a
      - routed top before it: setup -92.3 ps SS, hold -40.7 ps SS, -28.6 ps FF, 150 slew pins; 543 surplus hold buffers out (tns -1,868 to -177 ps); left: the output register's two clock gates from fo_ready
+   * - signoff_tile_15
+     - b1958f4
+     - tile
+     - same run: make signoff's signoff-tile again after the restart at 11:54; SIGNOFF PASS, 27 checks
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - figures as signoff_tile_13
+   * - array-touch-6
+     - 4e70caf
+     - top
+     - same run: ECO re-route to 13:20 (750,412 vias, no markers; re-routed -8.0 ps SS, tns -15.5 ps, hold -9.8 ps FF, 57 slew pins); touch-up repair from 13:52 (942762a) to 13:58; route attempt 1 stopped on DRT-1231 at u_force_out/g_entry[8].value[21]/SE; attempt 2 (4e70caf's route script, that cell named, run by hand) from the unrouted database 14:24 to 14:48
+     - +8.0 (estimate)
+     - 0 (estimate)
+     - +6.4 at SS, +5.0 at FF (estimate)
+     - n/a
+     - 0
+     - the two output clock gates each with two delay buffers moved ahead of the clock pin; 22 nets split for slew; 126 cells changed, 229 nets routed again
+   * - signoff_tile_16
+     - 942762a
+     - tile
+     - make signoff's signoff-tile again, started 13:52 with the touch-up's restart, left to finish (14:24) when that make was stopped
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - figures as signoff_tile_13
+   * - array-final-14
+     - 4e70caf
+     - top
+     - same run: make array-final on array-touch-6, final database 14:49, GDS 14:52
+     - -2.9
+     - -2.9
+     - +8.2 at SS, +3.5 at FF
+     - n/a
+     - 0
+     - 227,892 um2, 70%; one endpoint under 0: u_id_in/u_index_gate.icg/ENA (the ID input's clock gate, from id_valid); next g_tile[0].u_tile/stall +5.1 ps
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -1142,4 +1182,5 @@ array-groute-21, array-route-14, array-eco-14, array-trim-13, array-drain-3 to -
 array-place-15, array-cts-32, array-groute-22, array-drain-6, array-place-16,
 array-cts-33, array-groute-23; fifteenth pass: array-drain-7, array-place-17,
 array-scan-13, array-cts-34, array-groute-24, signoff_tile_14,
-array-route-15, array-eco-15).
+array-route-15, array-eco-15, signoff_tile_15, array-touch-6,
+signoff_tile_16, array-final-14).
