@@ -78,6 +78,8 @@ start_incremental_route
 # enabled from fo_ready, missed setup by 10.7 ps and the resizer could not mend them (RSZ-0062); their branches reach their
 # registers through chains of seven delay buffers below the gate's first buffer. Such a gate gets delay buffers ahead of its
 # clock pin, and as many are taken off the head of every chain below it, so that its registers keep their clock arrival.
+# Every gate within gate_margin of a miss is moved: on array-final-14 the ID input's gate, which had passed on the
+# touch-up's input, missed setup by 2.9 ps after the touch-up's own route.
 proc shift_gate_delay {gate count name} {
   set block [ord::get_db_block]
   set inst [$block findInst $gate]
@@ -115,8 +117,9 @@ proc shift_gate_delay {gate count name} {
 }
 
 set shifted 0
+set gate_margin 15.0
 set gate_misses {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $gate_margin] {
   if {![regexp {^(.+)/ENA$} [get_full_name [get_property $path endpoint]] -> gate]} continue
   set inst [$block findInst $gate]
   if {$inst eq "NULL"} {
@@ -127,7 +130,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
   }
 }
 foreach {gate slack} $gate_misses {
-  set count [expr {int(ceil((10.0 - $slack) / 15.0))}]
+  set count [expr {int(ceil(($gate_margin - $slack) / 15.0))}]
   set pin [shift_gate_delay $gate $count gate_shift_$shifted]
   if {$pin eq ""} {
     puts [format "clock gate %s: setup %.1f ps, its branch has no delay chains to take %d buffers from; left" $gate $slack $count]
