@@ -28,10 +28,12 @@ two flops on `clk` held until a `cfg_clk` edge has seen them. The fifth
 (commit 97ab25b) raises the FIFO cause whenever the FIFO holds more than
 the drain room plus one record, so that a short `fo_ready` pause can no
 longer leave records queued ahead of a dense stream. The tile is unchanged.
-The top of the current RTL is being laid out in the fifteenth pass
-(`runs/array_back_end.rst`) and has not been signed off (see "Status"). The
-top's layout figures below are therefore release 1.0's, of the RTL before
-the mends; the bench, tile and floorplan rows name the runs of the current
+The top of the current RTL was laid out in the fifteenth pass, at commit
+4e70caf (`runs/array_back_end.rst`), to a final database with no routing
+markers whose flow report misses setup by 2.9 ps at one clock gate; its
+sign-off is described under "Status". The top's layout figures in the
+table are release 1.0's, of the RTL before the mends, until that sign-off
+has ended; the bench, tile and floorplan rows name the runs of the current
 RTL that made them.
 
 ## Targets and results
@@ -76,7 +78,9 @@ Closed:
   mutant check leaves only the two survivors the test plan argues
   ("Mutants");
 - the tile, signed off again in the thirteenth pass (signoff_tile_12 and,
-  on c565081, signoff_tile_13: SIGNOFF PASS, same figures as release 1.0);
+  on c565081, signoff_tile_13) and in the fifteenth (signoff_tile_14 on
+  97ab25b, signoff_tile_15 on b1958f4, signoff_tile_16 on 942762a): SIGNOFF
+  PASS each time, same figures as release 1.0;
 - the hand-off views of both levels (`make views`) and their read-back, as
   of release 1.0;
 - own checks, each seen to fail on its bad input: the floorplan checks of
@@ -86,40 +90,38 @@ Closed:
   share and layers, flat timing across the levels, a four-state Icarus
   reset check at both levels, and a reset crossing check on the top's RTL;
 - CI (`.ci/run` with an empty HOME on fresh clones of 7e2a078, 2,256 s,
-  of 16a0121, 2,113 s, and of da61009, with the routing-marker case,
-  2,075 s, each exit status 0).
+  of 16a0121, 2,113 s, of da61009, with the routing-marker case, 2,075 s,
+  and of b1958f4, with the bench's new pauses, 2,297 s, each exit status
+  0).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- the top of the current RTL (0f955ee and later) laid out and signed off.
-  The thirteenth pass's run (0f955ee, continued at c565081) reached a final
-  database, array-final-13, that misses setup by 35.4 ps at SS in the
-  flow's final report and by 25.5 ps in flat timing, on six bits of the
-  stationary drain from `g_tile[9]` into `u_force_out/drain_force`, and
-  carries 231 routing markers that its touch-up left after a retry on
-  DRT-1231 (array-touch-5). Flat timing on it passes the stall (+42.4 ps),
-  the broadcast (+35.0 ps), hold (+10.4 ps), insertion delay (581.8 ps)
-  and skew (79.4 ps). Its sign-off (signoff_array_13) was stopped after its
-  first eight checks had passed, before slack and drc. The design is
-  therefore **not signed off**. The drain's select gates stood between the
-  tiles that synthesis happened to group, so `g_tile[9]`'s bit ran 290 um
-  west and back; a new stage after the top's global placement
-  (`scripts/array_drain_place.tcl`, commit 37b060c) moves them into the box
-  between each tile output and its register, and the touch-up now stops on
-  routing markers (commit 8a96529). The fourteenth pass, a run of these
-  changes from the top's placement, was routed (array-route-14) and
-  repaired (array-eco-14, setup -7.0 ps at SS estimated) when the session
-  ended; its routed top showed the select lines from `u_ctrl` still laid
-  toward the gates' old places. The stage's present form (commit b9e8da4)
-  counts the select registers among each gate's sources and moves every
-  drain gate beside its register (worst setup at those registers +286.2 ps
-  on placement estimates with ideal clocks, against +115.8 ps as placed);
-  a run of that form reached global route with setup -38.3 ps at SS
-  estimated (array-groute-23, against -67.4 ps for the stage's first form),
-  and has not been routed (`runs/array_back_end.rst`, "Fourteenth pass");
+- the top of the current RTL (97ab25b and later) signed off. The fifteenth
+  pass laid it out from synthesis (make signoff in a fresh clone, stopped
+  and started again twice on the same build folder as the flow's last
+  stages changed; 4e70caf holds every stage as it ran). Its final database
+  array-final-14 has no routing markers and reads setup -2.9 ps at SS in
+  the flow's final report, on one endpoint, the ID input's clock gate
+  `u_id_in/u_index_gate.icg`, enabled from `id_valid`; hold +8.2 ps at SS
+  and +3.5 ps at FF. The first sign-off on it (signoff_array_14) passed
+  every timing item of its slack check, so nothing failed under the
+  pending slack row and the check failed on that row alone; it passed
+  size, design, structure, placement, crossings, equiv, bench, coverage,
+  grid, parasitics, electrical, corners and gatesim, and was stopped
+  before its other checks (drc and lvs among them) had ended, so that it
+  could run again without the rows. That run, signoff_array_15, had not ended when these
+  lines were written. The design is therefore **not signed off**. The
+  pass's changes: surplus hold buffers out in the ECO and touch-up stages,
+  the trim left out, delay moved ahead of clock gates behind ports, and
+  the touch-up's route in sessions of its own (`runs/array_back_end.rst`,
+  "Fifteenth pass");
 - the flow's repair before routing sees long spine paths about 60 ps
   better than the routed wires do (the drain path of array-route-14 read
   +33.9 ps on placement estimates after global route and -26.2 ps
-  routed), so every whole re-route loses what the repair before it won;
+  routed); with the surplus hold buffers out, the fifteenth pass's ECO
+  re-route lost 2.7 ps against its repair (-10.7 ps estimated, -8.0 ps
+  re-routed), and its touch-up 10.9 ps (+8.0 ps estimated, -2.9 ps in the
+  final report). The global route stage does not yet take surplus hold
+  buffers out (tried by hand on array-groute-24, not routed);
 - a whole `make signoff` takes more than a session on the machine of
   2026-12-24, where detailed routing takes about twice as long as on the
   machine of release 1.0 (tile 69 minutes, top about 50 and each of its two
@@ -128,10 +130,13 @@ Open (each miss stands in `signoff/pending` with its figure):
   13 ps of flat timing on the twelfth pass's databases, and that gap is not
   traced; the tree builder's long-wire repair still buffers the trunk's
   centre and west line nets;
-- the touch-up's retry after DRT-1231 clears the named cell's nets and
-  routes again, and on array-touch-5 that second route began with 22,304
-  markers and ended with 231; the stage now stops on markers instead of
-  passing them on, and no better recovery from DRT-1231 is written;
+- the touch-up's route still meets DRT-1231 at unchanged scan flops beside
+  new cells, although those are legalized with a free site on each side;
+  a failed detailed route leaves the database without most of its wires,
+  so each attempt now starts from the touch-up's unrouted database with
+  the cells named before cleared (on the fifteenth pass the second attempt
+  routed clean); the touch-up's clock-gate step now also moves gates
+  within 15 ps of a miss (67b949b), which no run has used yet;
 - the reset crossing check reads structure only; no simulation with delays
   has swept a reset pin across a `cfg_clk` edge;
 - the net `clone_1_u_regs/u_table_gate.icg`, whose name holds a slash,
@@ -151,7 +156,7 @@ Open (each miss stands in `signoff/pending` with its figure):
 - the SRAM models have a typical view only and no layout, so every path
   through an SRAM, the power and the IR drop are estimates.
 
-The passes after release 1.0 (tenth to thirteenth) and the earlier ones are
+The passes after release 1.0 (tenth to fifteenth) and the earlier ones are
 in `runs/array_back_end.rst` and `runs/runs.rst`.
 
 ## Use
