@@ -108,8 +108,14 @@ Open (each miss stands in `signoff/pending` with its figure):
   size, design, structure, placement, crossings, equiv, bench, coverage,
   grid, parasitics, electrical, corners and gatesim, and was stopped
   before its other checks (drc and lvs among them) had ended, so that it
-  could run again without the rows. That run, signoff_array_15, had not ended when these
-  lines were written. The design is therefore **not signed off**. The
+  could run again without the rows. That run, signoff_array_15, had
+  passed its slack check (42 of 42 items) and had not ended when these
+  lines were written. Flat timing of array-final-14 at SS passes setup
+  over the whole design (+1.7 ps), the stall, the broadcast, hold and
+  insertion delay (590.3 ps), and fails skew: 103.1 ps against 100 ps,
+  since tile 1's flops came out about 29 ps after every other tile's, and
+  the trim, whose tap delays align the tiles by flat timing, was left out
+  of this pass. The design is therefore **not signed off**. The
   pass's changes: surplus hold buffers out in the ECO and touch-up stages,
   the trim left out, delay moved ahead of clock gates behind ports, and
   the touch-up's route in sessions of its own (`runs/array_back_end.rst`,
