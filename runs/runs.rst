@@ -1148,6 +1148,36 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - n/a
      - 0
      - 227,892 um2, 70%; one endpoint under 0: u_id_in/u_index_gate.icg/ENA (the ID input's clock gate, from id_valid); next g_tile[0].u_tile/stall +5.1 ps
+   * - signoff_array_14
+     - 4e70caf
+     - top
+     - same run: make signoff-array own-checks from 14:57; every timing item of its slack check passed, and the check failed on the pending slack row, under which nothing failed; stopped at 15:09 before its drc and lvs had ended
+     - passed (42 timing items)
+     - n/a
+     - passed
+     - n/a
+     - not run
+     - size, design, structure, placement, crossings, equiv, bench, coverage, grid, parasitics, electrical, corners and gatesim passed
+   * - flat-final-14
+     - 4e70caf
+     - top
+     - same run: make own-checks' flat timing on array-final-14, both corners
+     - +1.7 (flat, SS)
+     - 0
+     - +8.2 at SS, +5.0 at FF (flat)
+     - n/a
+     - n/a
+     - skew 103.1 ps at SS against 100 ps (tile 1 late), fail; stall +1.7 ps, broadcast +30.5 ps, insertion 590.3 ps pass; FF: all pass, skew 89.4 ps
+   * - signoff_array_15
+     - 74762f6
+     - top
+     - same database, signoff run again at 15:09 with the pending slack and drc rows removed (layout inputs as 4e70caf): every check that had ended by 16:25 passed, slack 42 of 42 items and lvs among them; its drc had 309 of 672 windows done then
+     - passed
+     - n/a
+     - passed
+     - n/a
+     - running
+     - no verdict at the time of writing
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -1183,4 +1213,5 @@ array-place-15, array-cts-32, array-groute-22, array-drain-6, array-place-16,
 array-cts-33, array-groute-23; fifteenth pass: array-drain-7, array-place-17,
 array-scan-13, array-cts-34, array-groute-24, signoff_tile_14,
 array-route-15, array-eco-15, signoff_tile_15, array-touch-6,
-signoff_tile_16, array-final-14).
+signoff_tile_16, array-final-14, signoff_array_14, flat-final-14,
+signoff_array_15).
