@@ -1171,13 +1171,13 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
    * - signoff_array_15
      - 74762f6
      - top
-     - same database, signoff run again at 15:09 with the pending slack and drc rows removed (layout inputs as 4e70caf): every check that had ended by 16:25 passed, slack 42 of 42 items and lvs among them; its drc had 309 of 672 windows done then
-     - passed
-     - n/a
-     - passed
-     - n/a
-     - running
-     - no verdict at the time of writing
+     - same database, signoff run again at 15:09 with the pending slack and drc rows removed (layout inputs as 4e70caf): SIGNOFF PASS, 29 checks, drc 7,163 s, ended 17:10
+     - +4.8
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 (drc passed)
+     - power 282.2 mW; both levels now pass signoff on the current RTL; flat skew (own check) fails, flat-final-14
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"

@@ -30,8 +30,10 @@ the drain room plus one record, so that a short `fo_ready` pause can no
 longer leave records queued ahead of a dense stream. The tile is unchanged.
 The top of the current RTL was laid out in the fifteenth pass, at commit
 4e70caf (`runs/array_back_end.rst`), to a final database with no routing
-markers whose flow report misses setup by 2.9 ps at one clock gate; its
-sign-off is described under "Status". The top's layout figures in the
+markers whose flow report misses setup by 2.9 ps at one clock gate and
+whose top-level sign-off, signoff_array_15, ended SIGNOFF PASS (setup
++4.8 ps at SS, hold +5.0 ps at FF); flat timing's skew check fails on it
+(see "Status"). The top's layout figures in the
 table are release 1.0's, of the RTL before the mends, until that sign-off
 has ended; the bench, tile and floorplan rows name the runs of the current
 RTL that made them.
@@ -41,7 +43,7 @@ RTL that made them.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.9 ps at SS, hold +8.9 ps at FF, routed and extracted by `signoff` | tile-eco-13, signoff_tile_12 (same figures in tile-eco-9, signoff_tile_8) |
-| clock, top | as above | setup +6.5 ps at SS, hold +5.0 ps at FF, routed and extracted by `signoff` | array-final-10, signoff_array_10 |
+| clock, top | as above | setup +4.8 ps at SS, hold +5.0 ps at FF, routed and extracted by `signoff` | array-final-14, signoff_array_15 (4e70caf); release 1.0: +6.5 ps and +5.0 ps, signoff_array_10 |
 | throughput | 1 pair per tile per cycle, 12 to 16 tiles | 12 tiles, 12.0 pairs per cycle, 12.75 G pairs/s | bench workload on the RTL of 5ed5e0b (design-14) |
 | latency | at most 44 cycles, ID to reduced force | 42 cycles (36 through an empty pipeline); 42 after each of 19 `fo_ready` pauses, against the derived 43 | bench workload and backpressure on the RTL of 5ed5e0b (design-14) |
 | tile insertion delay | at most 300 ps of the 595 ps, inside the tile | 257.2 ps at SS, 147.4 ps at FF | tile layout check on tile-eco-9 |
@@ -108,14 +110,16 @@ Open (each miss stands in `signoff/pending` with its figure):
   size, design, structure, placement, crossings, equiv, bench, coverage,
   grid, parasitics, electrical, corners and gatesim, and was stopped
   before its other checks (drc and lvs among them) had ended, so that it
-  could run again without the rows. That run, signoff_array_15, had
-  passed its slack check (42 of 42 items) and had not ended when these
-  lines were written. Flat timing of array-final-14 at SS passes setup
+  could run again without the rows. That run, signoff_array_15, ended
+  **SIGNOFF PASS** (29 checks, drc included, 7,163 s; setup +4.8 ps at SS,
+  hold +5.0 ps at FF), so both levels now pass `signoff` on the current
+  RTL. Flat timing of array-final-14 at SS passes setup
   over the whole design (+1.7 ps), the stall, the broadcast, hold and
   insertion delay (590.3 ps), and fails skew: 103.1 ps against 100 ps,
   since tile 1's flops came out about 29 ps after every other tile's, and
   the trim, whose tap delays align the tiles by flat timing, was left out
-  of this pass. The design is therefore **not signed off**. The
+  of this pass. `make signoff`'s own checks therefore fail, and the
+  design is **not signed off** as a whole. The
   pass's changes: surplus hold buffers out in the ECO and touch-up stages,
   the trim left out, delay moved ahead of clock gates behind ports, and
   the touch-up's route in sessions of its own (`runs/array_back_end.rst`,
