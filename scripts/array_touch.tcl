@@ -36,6 +36,60 @@ puts [format "routed: %d pins over %.0f ps, 90%% of the limit, noted with their 
 
 set before [placement_snapshot]
 
+# TILE TAPS ON THE RE-ROUTED WIRES
+# Flat timing of array-final-14 had every flop of g_tile[1] about 41 ps after those of g_tile[0] (skew 103.1 ps at SS against 100 ps),
+# and the top's own timing of that database had the same tile's clock pin 43.6 ps after g_tile[0]'s (377.0 against 333.4 ps at SS;
+# flat minus top at each tile's latest flop was 213.3 to 216.2 ps, all twelve within 3 ps). The cause is the ECO stage's balance:
+# g_tile[1]'s tap hung straight on the west line's net, with 116 um of M7 from the line repeater north of the SRAM row, and the first
+# delay buffer put ahead of the tap took the tap's place as a load of that routed net, which the read extraction does not have. The
+# balance then timed the buffer without that wire (19.1 ps of wire delay and 69.6 ps of slew at its input in flat timing): the tap read
+# 309.9 ps after one buffer against 314.5 ps before it (array-eco-15), so two more went in, and on array-final-14 the tap stood
+# 37.2 ps after the mean of the tile clock pins. Here, on the re-routed top, every tap's input is routed and extracted, and a buffer
+# put ahead of a tap takes a load of a short net between the tap and its last buffer. Each tile tap is brought to the mean of the
+# tile clock pins: a late one loses delay buffers from straight ahead of it and an early one gets more, so that the skew between tiles is taken out where it stands, not padded up to the latest. The mean is raised
+# to the earliest arrival that the latest tap can reach by losing its buffers, so that a late tap without buffers is followed.
+set tile_step 18.0
+set tap_pins {}
+for {set round 0} {$round < 3} {incr round} {
+  set tile_means [tap_means [clock_arrivals extracted] tile]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $tile_means]] / [dict size $tile_means]}]
+  set target $mean
+  dict for {name arrival} $tile_means {
+    set removable 0
+    set pin [[$block findInst $name] findITerm A]
+    set net [$pin getNet]
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {_(pad|delay)_[a-z]*\d+_\d+$} [$driver getName]] || [llength [input_loads $net]] != 1} break
+      incr removable
+      set net [[$driver findITerm A] getNet]
+    }
+    set target [expr {max($target, $arrival - $tile_step * $removable)}]
+  }
+  set moves 0
+  dict for {name arrival} $tile_means {
+    set offset [expr {$target - $arrival}]
+    set count [steps $offset $tile_step]
+    set pin [[$block findInst $name] findITerm A]
+    set change 0
+    if {$count > 0 && $offset > 0} {
+      delay_pin $pin $count ${name}_pad_touch$round
+      set change $count
+    } elseif {$count > 0} {
+      set change -[undelay_pin $pin $count]
+      if {$change != 0} {
+        lappend tap_pins [list $name A] [list [[net_driver [$pin getNet]] getName] Y]
+      }
+    }
+    if {$change != 0} {
+      incr moves
+    }
+    puts [format "tile taps round %d: %-24s %6.1f ps, target %6.1f ps (mean %6.1f ps), %+d delay buffers" $round $name $arrival $target $mean $change]
+  }
+  if {$moves == 0} break
+}
+report_taps extracted "after tile taps"
+
 # Surplus hold buffers and then hold buffers on setup misses, as in the ECO stages. The pins on either side of each are noted first: once a buffer is gone, the net that joins them keeps a wire that does not reach them all, and loses it below.
 proc neighbour_pins {names} {
   set block [ord::get_db_block]
@@ -59,6 +113,8 @@ proc neighbour_pins {names} {
 }
 set surplus [surplus_hold_buffers 30 10]
 set joined_pins [neighbour_pins $surplus]
+# The nets on either side of the delay buffers that the tile taps lost keep wires that do not reach their new pins.
+lappend joined_pins {*}$tap_pins
 if {[llength $surplus] > 0} {
   remove_buffers {*}$surplus
 }
