@@ -9,8 +9,6 @@ source scripts/array_eco_common.tcl
 
 # TOUCH-UP OF THE ROUTED TOP
 # The ECO stage (array_eco.tcl), and the trim (array_trim.tcl) where the flow runs it, repair the top on estimates and then route it again whole, so their last figures are those of wires that they did not time. On the eighth pass its repair estimated setup -16.9 ps (scan_in[0] into g_tile[0], which no cell change mends) and hold +7.0 ps at SS, +5.0 ps at FF; the routed, extracted trim read setup -12.6 ps at SS on four endpoints (u_force_out/drain_force[5] from g_tile[0]), hold -4.6 ps at FF on two broadcast scan links and 37 pins over the slew limit at SS (final stage on 10_trim, array-final-8). This stage mends those last misses on the routed database with small margins and routes only the nets of the cells that it adds, moves or resizes; every other wire, the clock's included, stays as extracted. Routed so, the trim's 2,085 changed nets of the seventh pass kept 720 markers in the spine (array-trim-3): the few changes here are meant to stay far under that.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 constrain
 report_corners "routed"
 set slew_misses [slew_violations]
@@ -89,6 +87,15 @@ for {set round 0} {$round < 3} {incr round} {
   if {$moves == 0} break
 }
 report_taps extracted "after tile taps"
+
+# ESTIMATES UNDER THE EXTRACTION
+# The taps' changes are edits of the database, which the estimator does not follow: estimates made before them stopped the resizer's
+# first command below with EST-0104 (first run of this step). They are made here, and the extraction and the SDC read over them, so
+# that a net which the steps below change is estimated again from its new pins while every other net keeps its extraction.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+constrain
+report_corners "after tile taps"
 
 # Surplus hold buffers and then hold buffers on setup misses, as in the ECO stages. The pins on either side of each are noted first: once a buffer is gone, the net that joins them keeps a wire that does not reach them all, and loses it below.
 proc neighbour_pins {names} {
