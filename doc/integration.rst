@@ -10,6 +10,11 @@ take 7.98 mm\ :sup:`2` of die before any halo. What is seen at the ports
 is in "Naktong-NBE interface", and the floorplan and clock tree behind them
 are in "Naktong-NBE specification".
 
+These notes are those of release 1.0 (commit 59a94fc). The current RTL's
+signed-off layout (array-final-15 and tile-eco-13, ``make signoff`` at
+cecccfd) has not been written into them; its figures are in the README and
+in the run records.
+
 Every figure names the run it comes from. All of them come from the release
 run, one ``make signoff`` from a clean checkout of commit 59a94fc: the top's
 final database array-final-10, its sign-off run signoff_array_10, flat timing

@@ -1178,6 +1178,56 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0 (drc passed)
      - power 282.2 mW; both levels now pass signoff on the current RTL; flat skew (own check) fails, flat-final-14
+   * - array-touch-7
+     - cecccfd
+     - top
+     - make signoff in the fifteenth pass's clone from 19:39, from array-eco-15: the touch-up with the tile taps brought to their mean; route attempt 1 stopped on DRT-1231 (same pin as array-touch-6), attempt 2 routed clean at 20:26
+     - +8.0 (estimate)
+     - 0 (estimate)
+     - +6.4 at SS, +5.0 at FF (estimate)
+     - n/a
+     - 0
+     - g_tile[1]'s tap 378.3 to 342.8 ps at SS, two delay buffers out, the other taps unchanged (330.2 to 346.6 ps); the rest as array-touch-6; 126 cells changed, 230 nets routed again
+   * - signoff_tile_17
+     - cecccfd
+     - tile
+     - same run: make signoff's signoff-tile beside the touch-up: SIGNOFF PASS, 27 checks
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - figures as signoff_tile_13
+   * - array-final-15
+     - cecccfd
+     - top
+     - same run: final database 20:27, GDS and picture 20:29
+     - -2.9
+     - -2.9
+     - +8.2 at SS, +3.5 at FF
+     - n/a
+     - 0
+     - 227,892 um2, 70%; one endpoint under 0 in the flow's report, u_id_in/u_index_gate.icg/ENA, as array-final-14; 1,052,073 cells (12 x 81,525 and 73,773 in the top), SLVT 0.4%
+   * - flat-final-15
+     - cecccfd
+     - top
+     - same run: make signoff's flat timing on array-final-15, both corners
+     - +1.5 (flat, SS)
+     - 0
+     - +8.2 at SS, +5.0 at FF (flat)
+     - n/a
+     - n/a
+     - every item passes: skew 74.4 ps at SS, 70.5 ps at FF; insertion 561.5 ps at SS; stall +1.5 ps, broadcast +30.5 ps at SS
+   * - signoff_array_16
+     - cecccfd
+     - top
+     - same run: make signoff's signoff-array on array-final-15 beside the own checks, from 20:29: SIGNOFF PASS, 29 checks, drc 6,694 s, ended 22:26; every own check passed, and make signoff ended without an error
+     - +5.0
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 (drc passed)
+     - power 282.2 mW; IR drop 1.51% VDD, 1.48% VSS; clock-pin slew 45.0 ps at TT; the design signed off as a whole
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -1214,4 +1264,5 @@ array-cts-33, array-groute-23; fifteenth pass: array-drain-7, array-place-17,
 array-scan-13, array-cts-34, array-groute-24, signoff_tile_14,
 array-route-15, array-eco-15, signoff_tile_15, array-touch-6,
 signoff_tile_16, array-final-14, signoff_array_14, flat-final-14,
-signoff_array_15).
+signoff_array_15; sixteenth pass: array-touch-7, signoff_tile_17,
+array-final-15, flat-final-15, signoff_array_16).
