@@ -197,7 +197,7 @@ build/nbe_array/10_trim.spef: build/nbe_array/10_trim.odb $(call stamped,scripts
 # The repair writes its database unrouted (10_touch_unrouted.odb), and the detailed route runs in sessions of its own, each
 # from that database: an attempt that stops on DRT-1231 adds the cell that it names to 10_touch_cleared.txt and exits with
 # status 3, and the next attempt clears the nets of every listed cell before it routes.
-build/nbe_array/10_touch.odb: build/nbe_array/$(ARRAY_TOUCH_SOURCE).odb build/nbe_array/$(ARRAY_TOUCH_SOURCE).spef $(call stamped,scripts/array_touch.tcl scripts/array_touch_route.tcl scripts/array_eco_common.tcl scripts/array_clock.tcl flow/nbe_array/constraints.tcl)
+build/nbe_array/10_touch.odb: build/nbe_array/$(ARRAY_TOUCH_SOURCE).odb build/nbe_array/$(ARRAY_TOUCH_SOURCE).spef $(call stamped,scripts/array_touch.tcl scripts/array_touch_route.tcl scripts/route_guides.tcl scripts/array_eco_common.tcl scripts/array_clock.tcl flow/nbe_array/constraints.tcl)
 	$(call stage,nbe_array,$<,array_touch,CORNERS="slow fast" SPEF=build/nbe_array/$(ARRAY_TOUCH_SOURCE).spef)
 	rm -f build/nbe_array/10_touch_cleared.txt; \
 	for attempt in 1 2 3 4 5; do \

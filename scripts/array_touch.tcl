@@ -6,6 +6,7 @@ file mkdir $reports
 set_propagated_clock [all_clocks]
 source scripts/array_clock.tcl
 source scripts/array_eco_common.tcl
+source scripts/route_guides.tcl
 
 # TOUCH-UP OF THE ROUTED TOP
 # The ECO stage (array_eco.tcl), and the trim (array_trim.tcl) where the flow runs it, repair the top on estimates and then route it again whole, so their last figures are those of wires that they did not time. On the eighth pass its repair estimated setup -16.9 ps (scan_in[0] into g_tile[0], which no cell change mends) and hold +7.0 ps at SS, +5.0 ps at FF; the routed, extracted trim read setup -12.6 ps at SS on four endpoints (u_force_out/drain_force[5] from g_tile[0]), hold -4.6 ps at FF on two broadcast scan links and 37 pins over the slew limit at SS (final stage on 10_trim, array-final-8). This stage mends those last misses on the routed database with small margins and routes only the nets of the cells that it adds, moves or resizes; every other wire, the clock's included, stays as extracted. Routed so, the trim's 2,085 changed nets of the seventh pass kept 720 markers in the spine (array-trim-3): the few changes here are meant to stay far under that.
@@ -352,7 +353,9 @@ foreach net $nets {
 }
 puts "touch-up: $locked cells kept in place, $removed_cells removed, [llength $changed] new, changed or moved, [llength $nets] nets to route again"
 report_corners "before routing"
+set route_names [remake_unguided_nets touch-up $nets]
 global_route -end_incremental -congestion_report_file $reports/10_touch_congestion.rpt
+require_guides touch-up $route_names
 
 # The detailed route runs in sessions of its own (array_touch_route.tcl). On the thirteenth pass its retry after DRT-1231 in
 # this session routed far more than the nets it cleared, and the same retry on the fifteenth pass began as a whole re-route.
