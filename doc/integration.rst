@@ -11,8 +11,8 @@ is in "Naktong-NBE interface", and the floorplan and clock tree behind them
 are in "Naktong-NBE specification".
 
 These notes are those of release 1.0 (commit 59a94fc). The current RTL's
-signed-off layout (array-final-15 and tile-eco-13, ``make signoff`` at
-cecccfd) has not been written into them; its figures are in the README and
+signed-off layout (array-final-16 and tile-eco-14, ``make signoff`` at
+d794ef1) has not been written into them; its figures are in the README and
 in the run records.
 
 Every figure names the run it comes from. All of them come from the release

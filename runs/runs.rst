@@ -1228,6 +1228,116 @@ and the ``signoff`` run on the re-routed, extracted top are what we judge.
      - 0
      - 0 (drc passed)
      - power 282.2 mW; IR drop 1.51% VDD, 1.48% VSS; clock-pin slew 45.0 ps at TT; the design signed off as a whole
+   * - tile-eco-14
+     - 73955bd
+     - tile
+     - seventeenth pass: make signoff in a fresh clone, empty build folder, from 00:28 on 2026-12-26: synthesis to detailed route 01:30 (route 41 minutes), ECO 01:39, final 01:41, views 01:44
+     - +23.7 (final stage)
+     - 0
+     - +37.0 at SS, +9.2 at FF (final stage)
+     - 0
+     - 0
+     - insertion 257.2 ps SS, 147.4 ps FF; skew 59.3 ps SS, 35.5 ps FF; SLVT 0.4% (tile layout check); as tile-eco-13
+   * - signoff_tile_18
+     - 73955bd
+     - tile
+     - same run: make signoff's signoff-tile beside the top's stages
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks; figures as signoff_tile_17
+   * - array-groute-25
+     - 73955bd
+     - top
+     - same run: synthesis 00:42, drain stage 00:51 (array-drain-8), placement 00:57 (array-place-18), scan 00:57 (array-scan-14), clock tree 01:51 (array-cts-35, -46.1 ps, tns -815 ps, 6,873 hold buffers, as array-cts-34), global route 01:58
+     - -73.2 (estimate)
+     - -3,617 (estimate)
+     - -9.2 at SS, -9.2 at FF (estimate)
+     - 0
+     - n/a
+     - every figure as array-groute-24 (-57.6 ps before its balance; tile clock pins 383.4 to 398.9 ps)
+   * - array-route-16
+     - 73955bd
+     - top
+     - same run: detailed route 01:58 to 02:31, extraction 02:32
+     - -94.1
+     - -4,640
+     - -42.8 at SS, -29.6 at FF
+     - n/a
+     - 0
+     - 33 minutes on this machine (array-route-15: 82 minutes)
+   * - array-eco-16
+     - 73955bd
+     - top
+     - same run: ECO repair 02:32 to 02:39 (476 surplus hold buffers out), re-route to 03:10, extraction 03:11
+     - -9.4 (estimate)
+     - -16.4 (estimate)
+     - +8.3 at SS, +5.0 at FF (estimate)
+     - n/a
+     - 0
+     - 69,398 nets routed again, 3,477 clock nets kept
+   * - array-touch-8
+     - 73955bd
+     - top
+     - same run: touch-up from 03:11; tile taps gave clock_tile_west_2_south -2 delay buffers and clock_tile_east_2_south +1; route attempt 1 ended with no markers and then stopped the stage: "the array has unrouted nets after the touch-up" (03:32)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, one net unrouted
+     - the new tap buffer's output net clock_tile_east_2_south_pad_touch0_0_net, made before the incremental router started, had no guides (seen on 10_touch_unrouted.odb); make's second phase started the stage again in two makes at once, stopped by hand at 03:50
+   * - signoff_tile_19
+     - d794ef1
+     - tile
+     - make signoff started again at 03:54 in the same clone and build folder after the touch-up's mend; signoff-tile beside the touch-up
+     - +14.9
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks; figures as signoff_tile_18
+   * - array-touch-9
+     - d794ef1
+     - top
+     - same run: touch-up 03:54 to 04:00 (62 nets without guides made again under the router; every one of 119 nets to route has guides), route attempt 1 04:00 to 04:17 with no markers
+     - +11.7 (estimate)
+     - 0 (estimate)
+     - +10.1 at SS, +5.0 at FF (estimate)
+     - n/a
+     - 0
+     - tile taps as array-touch-8; 62 new, changed or moved cells, 3 removed, 119 nets routed again; 6 nets split for slew
+   * - array-final-16
+     - d794ef1
+     - top
+     - same run: final database 04:20, GDS and picture
+     - +11.2
+     - 0
+     - +10.1 at SS, +1.9 at FF
+     - n/a
+     - 0
+     - 227,894 um2, 70%; 1,052,155 cells (12 x 81,525 and 73,855 in the top), SLVT 0.4%
+   * - flat-final-16
+     - d794ef1
+     - top
+     - same run: make signoff's flat timing on array-final-16, both corners
+     - +20.9 (flat, SS)
+     - 0
+     - +10.1 at SS, +5.0 at FF (flat)
+     - n/a
+     - n/a
+     - every item passes: skew 74.8 ps at SS, 66.7 ps at FF; insertion 563.5 ps at SS, 379.6 ps at FF; stall +26.1 ps, broadcast +42.9 ps at SS
+   * - signoff_array_17
+     - d794ef1
+     - top
+     - same run: make signoff's signoff-array on array-final-16 beside the own checks, from 04:20: SIGNOFF PASS, 29 checks, drc 4,506 s, ended 05:35; every own check passed, and make signoff ended without an error
+     - +11.2
+     - 0
+     - +10.1 at SS, +5.0 at FF
+     - 0
+     - 0 (drc passed)
+     - power 282.3 mW; IR drop 1.51% VDD, 1.48% VSS; worst slew 134.8 ps at SS; clock-pin slew 45.7 ps at TT; the design signed off as a whole, laid out from a clean checkout in two makes
 
 Records: "Tile synthesis" (tile-synth-1, tile-synth-2 and the sizing),
 "Tile placement" (tile-place-1, tile-place-2), "Array placement"
@@ -1265,4 +1375,8 @@ array-scan-13, array-cts-34, array-groute-24, signoff_tile_14,
 array-route-15, array-eco-15, signoff_tile_15, array-touch-6,
 signoff_tile_16, array-final-14, signoff_array_14, flat-final-14,
 signoff_array_15; sixteenth pass: array-touch-7, signoff_tile_17,
-array-final-15, flat-final-15, signoff_array_16).
+array-final-15, flat-final-15, signoff_array_16; seventeenth pass:
+tile-eco-14, signoff_tile_18, array-drain-8, array-place-18, array-scan-14,
+array-cts-35, array-groute-25, array-route-16, array-eco-16,
+array-touch-8, signoff_tile_19, array-touch-9, array-final-16,
+flat-final-16, signoff_array_17).
