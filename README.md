@@ -106,8 +106,9 @@ Closed:
   reset check at both levels, and a reset crossing check on the top's RTL;
 - CI (`.ci/run` with an empty HOME on fresh clones of 7e2a078, 2,256 s,
   of 16a0121, 2,113 s, of da61009, with the routing-marker case, 2,075 s,
-  of b1958f4, with the bench's new pauses, 2,297 s, and of b469b64, the
-  signed-off state, 2,227 s, each exit status 0).
+  of b1958f4, with the bench's new pauses, 2,297 s, of b469b64, 2,227 s,
+  and of c081621, the signed-off state with the touch-up's mend, 1,675 s,
+  each exit status 0).
 
 Open (each miss stands in `signoff/pending` with its figure):
 - no single uninterrupted `make signoff` of the current flow has run from a
